@@ -1,0 +1,383 @@
+Whinchat-SOPT block plan
+========================
+
+Whinchat-SOPT is the fast state-of-polarization tracker of a 200G coherent
+DSP. One instance serves one digital subcarrier. It rotates every incoming
+dual-polarization sample by a 2x2 unitary Jones matrix, measures what
+rotation is left by correlating the equalizer's decisions with its own
+delayed input, filters that residual with a constant-velocity Kalman filter
+on three angles, and turns the angles back into a Jones matrix every cycle.
+The block is closed at 1.0 GHz on ASAP7 as one flat level.
+
+The block follows the block LMS form of *A High-Performance Energy-Efficient
+Architecture for FIR Adaptive Filter Based on New Distributed Arithmetic
+Formulation of Block LMS Algorithm* (Mohanty and Meher, IEEE Transactions on
+Signal Processing, 2013), section II: the update is a block sum of
+input-times-error products, applied with a known delay.
+
+This document is the specification. The ports and registers are given in
+the interface document (``doc/interface.rst``). The NumPy model in
+``model/`` follows this document bit for bit and cycle for cycle.
+
+Notation
+--------
+
+``RNE(x, s)`` divides the integer ``x`` by ``2**s`` and rounds to the
+nearest integer, ties to even. ``SAT(x, w)`` clamps ``x`` to the signed
+range of ``w`` bits. ``WRAP(x, w)`` keeps the low ``w`` bits of ``x`` as a
+signed number. A register "in cycle t" is its value between clock edge t and
+edge t + 1. A port value "at the pins in cycle t" is sampled at edge t + 1.
+
+Sizes
+-----
+
+The lane count ``LANES`` is a parameter of the top module (3 to 5, default
+4). Each lane carries one sample of both polarizations per cycle at two
+samples per symbol, so the block takes ``LANES / 2`` symbols per ns.
+
+Numeric formats
+---------------
+
+==========================  ======================  ===========================
+Quantity                    Format                  Note
+==========================  ======================  ===========================
+input sample component      signed 7 bit            X I, X Q, Y I, Y Q
+output sample component     signed 8 bit            bypass gives 2 x input
+returned symbol component   signed 8 bit            same scale as the output
+Jones coefficient           signed 10 bit, 8 frac   256 is 1.0
+sine and cosine table       signed 12 bit, 10 frac  1024 is 1.0
+secant and tangent table    signed 14 bit, 10 frac  saturates at +-8191
+angle                       unsigned 22 bit, wraps  2**22 is a full turn of the half-angle
+rate                        signed 32 bit, 10 frac  angle units per cycle
+Stokes component            signed 12 bit           ``RNE(S, 6)``
+tracker data path           signed 20 bit           residual, innovation
+covariance, noise           unsigned 20 bit, Q4.16  saturating
+gains K1, K2                unsigned 20 bit, Q0.20
+angle gain KA               unsigned 20 bit, Q6.14
+==========================  ======================  ===========================
+
+Jones matrix from the angles
+----------------------------
+
+The three angles ``A1``, ``A2`` and ``A3`` give the half-angles
+``phi_k = 2 pi A_k / 2**22``. The matrix is ``J = J3 J2 J1`` with
+
+* ``J1 = diag(exp(-j phi1), exp(j phi1))``, a rotation about S1,
+* ``J2 = [[cos phi2, -sin phi2], [sin phi2, cos phi2]]``, about S3,
+* ``J3 = [[cos phi3, -j sin phi3], [-j sin phi3, cos phi3]]``, about S2.
+
+With the Stokes vector ``S = (|X|**2 - |Y|**2, 2 Re(X Y*), 2 Im(X Y*))`` the
+three act on S as ``Rx(-2 phi1)``, ``Rz(2 phi2)`` and ``Ry(-2 phi3)``. The
+Stokes angle is twice the half-angle, so 2**20 is 180 degrees on the
+Poincare sphere and 2**19 is 90 degrees. A wrap of an angle leaves J
+continuous.
+
+Tables. ``SIN(n) = round(1024 sin(2 pi n / 1024))`` for ``n`` in 0 to 1023
+and ``COS(n) = SIN((n + 256) mod 1024)``. The table is quarter-wave
+symmetric, so the RTL holds entries 0 to 256 and folds the index. An angle
+indexes the table as ``n(A) = ((A + 2**11) >> 12) mod 1024``. The doubled
+angle, used by the Jacobian, indexes it as ``n2(A) = ((A + 2**10) >> 11) mod
+1024``.
+
+``SEC(n) = SAT14(round(1024 / cos(2 pi n / 1024)))`` and ``TAN(n) =
+SAT14(round(1024 tan(2 pi n / 1024)))``, clamped to -8191 to 8191. At
+``n = 256`` both are 8191. At ``n = 768``, SEC is -8191 and TAN is 8191.
+The model's table generator is the reference for both tables.
+
+Conversion pipeline. Each stage is one register.
+
+1. Tables: ``c_k = COS(n(A_k))``, ``s_k = SIN(n(A_k))`` for k = 1, 2, 3.
+2. J2 J1 products: ``P = RNE(c2 c1, 10)``, ``Q = RNE(c2 s1, 10)``,
+   ``U = RNE(s2 c1, 10)``, ``V = RNE(s2 s1, 10)``; ``c3`` and ``s3`` are
+   carried.
+3. J3 products: the eight products ``c3 P``, ``s3 V``, ``c3 Q``, ``s3 U``,
+   ``c3 U``, ``s3 Q``, ``c3 V``, ``s3 P``.
+4. J3 sums and rounding to 10 bits, saturated to -512 to 511:
+
+   * ``a_re = SAT(RNE(c3 P - s3 V, 12), 10)``, ``a_im = SAT(RNE(-(c3 Q + s3 U), 12), 10)``
+   * ``b_re = SAT(RNE(s3 Q - c3 U, 12), 10)``, ``b_im = SAT(RNE(-(c3 V + s3 P), 12), 10)``
+   * ``c_re = SAT(-b_re, 10)``, ``c_im = b_im``, ``d_re = a_re``, ``d_im = SAT(-a_im, 10)``
+
+   so that ``J = [[a, b], [c, d]]``.
+5. Coefficient sums, for each coefficient ``k`` of a, b, c, d:
+   ``p_k = k_re`` (10 bit), ``m_k = k_im - k_re`` and ``g_k = k_re + k_im``
+   (11 bit each), 128 bits in all. With BYPASS identity set, this register
+   takes the identity: ``p = 256``, ``m = -256``, ``g = 256`` for a and d,
+   and zero for b and c.
+6. Broadcast: one copy of the 128 bits for each lane, placed with the lane.
+
+The broadcast register in cycle t therefore holds the matrix of the angles
+that the angle register held in cycle t - 6.
+
+Rotator
+-------
+
+Each lane takes ``X = xr + j xi`` and ``Y = yr + j yi`` and forms
+``X' = a X + b Y`` and ``Y' = c X + d Y`` with three multipliers for each
+complex product. For a coefficient ``k`` and a sample ``u``:
+``k1 = p_k (u_re + u_im)``, ``k2 = m_k u_re``, ``k3 = g_k u_im``, and the
+product is ``(k1 - k3) + j (k1 + k2)``.
+
+The lane pipeline, for a sample at the pins in cycle t:
+
+============  =========  ===================================================
+Register      Cycle      Content
+============  =========  ===================================================
+input         t + 1      the sample and its valid bit
+pre-add       t + 2      ``xr + xi``, ``yr + yi`` (8 bit) and the four components
+multiply      t + 3      the twelve products, with the broadcast register of cycle t + 2
+sum           t + 4      ``Xr = k1a - k3a + k1b - k3b``, ``Xi = k1a + k2a + k1b + k2b``, and Y alike from c and d
+output        t + 5      ``SAT(RNE(v, 7), 8)`` of each sum
+============  =========  ===================================================
+
+A sample at the pins in cycle t is thus rotated by the angles of cycle
+t - 4. Each stage loads only when its valid bit is set, so ``out_data`` keeps
+the last valid sample while ``out_valid`` is low.
+
+Lane l of ``in_data`` holds bits ``28 l`` to ``28 l + 27``: X I in the low 7
+bits, then X Q, Y I and Y Q. ``out_data`` and each returned symbol use the
+same order at 8 bits.
+
+Symbols, the delay line and pairing
+-----------------------------------
+
+Sample index ``LANES t + l`` is carried by lane l in cycle t, counting
+cycles with ``in_valid`` set from core reset. Samples with an even index are
+on time. In every cycle the block stores the first on-time sample of the
+cycle: lane 0 when the sample count at the start of the cycle is even, and
+lane 1 otherwise (a symbol-phase bit that toggles on each valid cycle when
+LANES is odd and stays 0 when LANES is even). An idle cycle stores its lane
+0 with the valid bit clear and does not move the phase.
+
+The write index ``w`` (10 bit) counts every cycle from core reset. The
+symbol at the pins in cycle t is written with index ``i = w(t + 1)``: bank
+``i[9:8]``, row ``i[7:1]``, half ``i[0]``. A word holds two symbols of 29
+bits (sample and valid bit) in bits 0 to 57, and 6 bits of the group's
+angles in bits 58 to 63. A group is the 16 symbols with equal ``i[9:4]``.
+The group's angles are the upper 16 bits of A1, A2 and A3 in the cycle
+whose matrix rotated the group's first symbol (four cycles before that
+symbol was at the pins). Word ``i[3:1] = k`` of the group holds bits
+``6 k`` to ``6 k + 5`` of ``{A3[21:6], A2[21:6], A1[21:6]}``.
+
+The returned symbol at the pins in cycle t is paired with the symbol that
+was at the input pins in cycle ``t - D``, where D is the DELAY register's
+value clamped to 64 to 1,024. ``RETURN_SLOT`` selects ``eq_data[31:0]``
+(0) or ``eq_data[63:32]`` (1). D must equal the round trip from the input
+pins through the equalizer to the return pins, and the equalizer must place
+in the selected slot the decision on the stored symbol. When LANES is 4
+these are the even symbols, and ``RETURN_SLOT`` absorbs an odd equalizer
+delay in symbols. When LANES is 3 or 5, the selected slot must follow the
+symbol-phase bit.
+
+The delay line reads each word once for its two symbols and once for its
+angle bits, on alternate cycles, so the single read port of each macro
+serves both. Read and write never address the same row for any D from 64
+to 1,024.
+
+Fill. A fill count restarts at core reset and whenever the shadow copy of D
+or ``RETURN_SLOT`` changes. Pairs are taken from the first window start at
+which the count has reached ``D + 64``, so no pair and no group angle comes
+from a word written before the restart.
+
+Measurement
+-----------
+
+A window is 16, 32 or 64 pairs (WINDOW length code 0, 1, 2; code 3 is 16).
+Windows follow the groups of the paired symbols: a window of N pairs covers
+``N / 16`` groups and starts at a group whose number is a multiple of
+``N / 16``. A new length takes effect at the next window start. A pair
+counts when its stored valid bit, ``eq_valid`` and the fill condition are
+all set. Windows count cycles, not valid pairs.
+
+The whole window is measured against the angles of its first group,
+``G_k = {A_k[21:6] stored, 6'b0}``. A group converter in the correlator
+computes the matrix of ``G`` with the same tables and rounding as the
+conversion pipeline, in the preceding window. A monitor lane of 12
+multipliers rotates each paired input sample by that matrix exactly as a
+rotator lane does, giving ``m``. The returned symbol is ``r``.
+
+Stokes vectors, for an 8-bit pair ``(X, Y)``:
+``S1 = xr**2 + xi**2 - yr**2 - yi**2``, ``S2 = 2 (xr yr + xi yi)``,
+``S3 = 2 (xi yr - xr yi)``, each then ``RNE(S, 6)`` (12 bit).
+
+Cross product: ``e = s(r) x s(m)``, that is ``e1 = r2 m3 - r3 m2``,
+``e2 = r3 m1 - r1 m3``, ``e3 = r1 m2 - r2 m1``, exact. It is the
+antisymmetric part of the 3x3 outer product. The window sum of e over its
+counted pairs (32 bit each) and the count n are taken at the window's close.
+``E_k = SAT(RNE(sum_k, 2), 20)``.
+
+For a small residual rotation ``omega`` in the output frame, ``E`` is a
+positive multiple of ``omega`` on each axis. With the nominal level of the
+16QAM input (levels +-16 and +-48) one angle unit of residual gives about
+1.2 (axis 1) and 0.8 (axes 2 and 3) units of ``E`` over 16 pairs, so E is
+used in angle units without a scale factor.
+
+Jacobian. The residual is mapped into angle increments at the window's
+angles G. With ``c = COS(n2(G3))``, ``s = SIN(n2(G3))``:
+
+* turn by R3 transposed: ``u1 = SAT(RNE(c E1 + s E3, 10), 20)``,
+  ``u2 = E2``, ``u3 = SAT(RNE(c E3 - s E1, 10), 20)``;
+* scale: ``d1 = SAT(RNE(u1 SEC(n2(G2)), 10), 20)``, ``d2 = SAT(-u3, 20)``,
+  ``d3 = SAT(u2 - RNE(u1 TAN(n2(G2)), 10), 20)``.
+
+Near ``A2 = 2**19`` (90 degrees Stokes) angles 1 and 3 turn about the same
+axis. SEC and TAN saturate at 8.0 there (within about 7 degrees of the
+point), so the corrections of angles 1 and 3 stay bounded and share the
+residual, while angle 2 is corrected normally and carries the state
+through the point.
+
+Innovation, with ``N`` the window length and ``L = D + N / 2 + 10`` the
+delay from the window's mean pair to the angle register of cycle 6 below:
+
+* ``Lr_k`` is a two-stage product register: ``Lr_k(t) = RNE(L(t - 2)
+  rate_k(t - 2), 10)``, so it follows the rate two cycles late;
+* ``b_k = WRAP(G_k - A_k(6) + Lr_k(6), 22)``, registered in cycle 7 beside
+  ``u``;
+* ``v_k = SAT(RNE(d_k, log2(N / 16)) + RNE(n b_k, log2 N), 20)``.
+
+The stored-minus-predicted term is scaled by ``n / N`` as the residual sum
+is, so a window with missing pairs moves the state in proportion and a
+window without any pair moves nothing.
+
+Kalman tracker
+--------------
+
+Each angle has a constant-velocity state: the angle register (22 bit) and
+the rate register (32 bit, 10 fraction bits). The filter runs in window
+steps, with the process noise ``q`` on the acceleration, the measurement
+noise ``r`` and one covariance (``P11``, ``P12``, ``P22``) shared by the
+three angles.
+
+Corrections. At a window's close, with gains K1, K2 and KA of the current
+step:
+
+* ``dA_k = RNE(KA v_k, 14)``, a 22-bit wrapping increment;
+* ``drate_k = RNE(K2 v_k, 10 + log2 N)``.
+
+No correction is made when the window had no counted pair, when tracking
+is disabled, or while BYPASS hold or clear is set.
+
+The angle loop. In every cycle, for each angle:
+
+``A <= clear ? 0 : hold ? A : A + rate[31:10] + dA``
+
+``rate <= clear ? 0 : hold ? rate : rate + drate``
+
+``dA`` and ``drate`` are registers that are zero except in the one cycle in
+which a window's correction is taken. Clear also zeroes every correction in
+flight. The angle add is the block's one-cycle loop: nothing lies between
+the angle register and the table stage, and the loop has no timing
+exception.
+
+Gain recursion. The recursion does not depend on data, except for one bit
+(whether the window had a counted pair). It starts in the cycle after a
+window's close and finishes within 16 cycles:
+
+================  ======  ===================================================
+Step              Cycles  Operation
+================  ======  ===================================================
+predict           1       ``P11p = P11 + 2 P12 + P22 + q/4``, ``P12p = P12 + P22 + q/2``, ``P22p = P22 + q``, ``S = P11p + max(r, 1.0)``
+divide            10      ``inv = min(floor(2**36 / S), 2**20 - 1)``, radix 4, 2 bits a cycle
+gains             2       ``K1 = min(RNE(P11p inv, 16), 2**20 - 1)``, ``K2`` alike from ``P12p``
+covariance        2       ``P11u = P11p - RNE(K1 P11p, 20)``, ``P12u = P12p - RNE(K1 P12p, 20)``, ``P22u = P22p - RNE(K2 P12p, 20)``, and ``KA = min(RNE(K1, 6) + RNE(L K2, 6 + log2 N), 2**20 - 1)``
+write             1       gains, ``P11p``..``P22p`` and ``P11u``..``P22u`` held for the next close
+================  ======  ===================================================
+
+All covariance values are unsigned Q4.16 and saturate at ``2**20 - 1``; a
+difference that falls below zero is taken as zero. Three 20-bit multipliers
+serve the gain, covariance and ``L K2`` products. At the next close the
+covariance becomes ``P_u`` if that window had a counted pair and ``P_p``
+otherwise, and the gains of this step are used for its corrections. So the
+gains used at the close of window n are completed during window n.
+
+``KA = K1 + (L / N) K2`` moves the angle by the rate correction over the
+loop delay, so that each residual is corrected once whatever D is. With
+this form the error that is back-predicted over L evolves exactly as that
+of a Kalman filter without delay, and the loop is stable for every D.
+
+Start values. After core reset, while clear is set, and while tracking is
+disabled, the covariance takes its start values ``P11 = 1.0``, ``P12 = 0``
+and ``P22 = 1/64``, and the recursion restarts from them. A small start
+value of P22 keeps the first rate corrections small, because at long D the
+angle gain KA carries ``L / N`` times the rate gain.
+
+Loop latency
+------------
+
+The loop latency runs from the last pair of a window at the return pins
+(cycle 0) to the first output sample rotated with its correction.
+
+================================================  =====  ==================
+Stage                                             Cycle  Unit
+================================================  =====  ==================
+return input register                             1      correlator
+Stokes products                                   2      correlator
+Stokes sums                                       3      correlator
+cross products                                    4      correlator
+cross differences                                 5      correlator
+accumulate and close the window                   6      correlator
+turn by R3 transposed                             7      tracker
+secant and tangent products, ``n b`` product      8      tracker
+innovation sums                                   9      tracker
+Kalman correction products                        10     tracker
+correction register (rounding)                    11     tracker
+angle register takes the correction               12     tracker
+sine and cosine tables                            13     conversion
+J2 J1 products                                    14     conversion
+J3 products                                       15     conversion
+J3 sums                                           16     conversion
+coefficient sums                                  17     conversion
+broadcast register                                18     conversion
+multiply (sample at the pins in cycle 16)         19     rotator
+sum                                               20     rotator
+output register, at the pins                      21     rotator
+================================================  =====  ==================
+
+The loop is 21 cycles, against the specification's 24. The three cycles
+in hand are kept for registers that placed timing may need. The testbench
+measures the latency at the pins and prints ``FIGURE loop_latency_cycles``.
+
+Units
+-----
+
+Every module has its own file in ``rtl/``. The core units take ``clk``
+(``core_clk``), ``rst`` (an active-high synchronous reset, one pipelined
+copy for each unit) and ``scan_en`` (the test enable of their clock gates).
+Every core register sits behind one ``clock_gate`` (a free-running group
+behind a gate whose enable is tied high), so every leaf of the tree is at
+the same gate depth.
+
+==================  =========================================================
+Module              Content
+==================  =========================================================
+whinchat_sopt       top: reset synchronizers, port gates, units, scan ports
+rotator             LANES ``rotator_lane`` instances
+rotator_lane        one lane: input, pre-add, multiply, sum and output registers
+jones_convert       conversion stages 1 to 5 and the per-lane broadcast registers
+sine_table          quarter-wave SIN and COS lookup (combinational)
+delay_line          symbol selection, write and read pointers, fill count, four ``sram_2p_128x64``
+stokes_correlator   group converter, monitor lane (a ``rotator_lane``), Stokes, cross products, window control and sums
+kalman_tracker      Jacobian, innovation, gain recursion, corrections, angle and rate registers
+ring_interface      frame parser and forwarding, registers, shadow handshake (both clocks)
+sram_2p_128x64      wrapper of one ``fakeregfile_128x64``
+clock_gate          wrapper of the kit's ICG cell
+reset_sync          two-flop reset synchronizer with the test bypass
+sync_2ff            two-flop synchronizer
+==================  =========================================================
+
+Signals between units (core clock, all registered at the source):
+
+==================================  ===========  ===============================
+Signal                              From → to    Meaning
+==================================  ===========  ===============================
+``angle[65:0]``                     tracker → conversion, delay line   A3, A2, A1 (22 bit each, A1 low)
+``coef[LANES*128-1:0]``             conversion → rotator   broadcast registers, lane l at ``128 l``: a, b, c, d each {g, m, p} with p low
+``dl_sample[27:0]``, ``dl_valid``   delay line → correlator   paired input symbol, in the cycle three before the return register holds its pair
+``dl_index[9:0]``                   delay line → correlator   that symbol's index
+``dl_fill``                         delay line → correlator   the fill count has reached D + 64
+``dl_restart``                      delay line → correlator   one-cycle pulse when the fill restarts
+``grp_angles[47:0]``, ``grp_num[5:0]``, ``grp_strobe``   delay line → correlator   angles of group ``grp_num``, at least 24 cycles before its first symbol on ``dl_sample``
+``win_close``, ``win_sum[59:0]``, ``win_count[6:0]``, ``win_angles[47:0]``, ``win_length[1:0]``   correlator → tracker   in cycle 6 of the loop table: E3, E2, E1 (20 bit each), n, the window's G and its length code
+``cfg_*``                           ring interface → units   the core's shadow copy of the registers
+``status[15:0]``                    units → ring interface   STATUS
+==================================  ===========  ===============================
