@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed twice against the block implementation specification
+by working concrete cases through it. Each row below gives the failing
+case, its severity, the fix that the plan (``doc/plan.rst``) now carries,
+and the test or run that covers it. The state column says what has been run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - A 0.5 rad step about S1: every decision is still right, so the
+       correlation of returns with the delayed input does not depend on the
+       rotator, and the angle ramps until decisions fail.
+     - serious
+     - The delay line keeps the upper 16 bits of the three angles with each
+       group, and a monitor lane rotates each delayed sample by the group's
+       matrix before the Stokes products.
+     - model and testbench step runs
+     - open
+   * - R2
+     - D = 1,024: about 65 windows measure the same old residual, and an
+       angle gain of 0.1 overshoots to 3.2 rad.
+     - serious
+     - The innovation is formed against the stored angles and the state
+       predicted back over L, and the angle gain carries ``(L / N) K2``.
+     - model and testbench runs at D = 64 and 1,024 with equal gains
+     - open
+   * - R3
+     - With angle 3 at 2**20 a correction of angle 1 turns the output the
+       other way, and the residual grows each window.
+     - serious
+     - The residual is mapped through the Jacobian of J3 J2 J1 (turn by R3
+       transposed, secant and tangent of angle 2, saturating).
+     - model and testbench runs from angle 3 = 2**20 and across angle 2 =
+       2**19
+     - open
+   * - R4
+     - A radix-2 divider makes a gain step 25 to 29 cycles, longer than a
+       16-cycle window.
+     - serious
+     - A radix-4 divider and three multipliers on a 16-cycle schedule.
+     - RTL assertion that the gains are complete before each close at
+       WINDOW = 16; bit-exact comparison with the model
+     - open
+   * - R5
+     - After a short core reset the correlator pairs returns with stale
+       SRAM words, which are unknown in four-state simulation.
+     - serious
+     - A fill count restarts at core reset and at each change of D, and
+       pairs start only at a window start after ``D + 64`` writes.
+     - testbench runs with a core reset at D = 1,024 and DELAY changes;
+       four-state simulation after reset
+     - open
+   * - R6
+     - An odd equalizer delay in symbols puts odd symbols in the low
+       return slot, which lane 0 never holds.
+     - serious
+     - RETURN_SLOT selects the slot, and the stored lane follows the
+       symbol-phase bit.
+     - testbench run with an odd equalizer delay and RETURN_SLOT = 1
+     - open
+   * - R7
+     - A block reset in the middle of a forwarded frame passes on a
+       truncated frame that a later block misreads.
+     - serious
+     - Frame length follows from the address, short frames are dropped,
+       and after a ring reset nothing is parsed or forwarded until the
+       strobe has been low for a cycle.
+     - testbench runs with a ring reset inside a forwarded and an addressed
+       frame
+     - open
+   * - R8
+     - Reset reached the ports only on clock edges, and the first access
+       after release had no stated latency.
+     - serious
+     - Clocked port gates behind the reset synchronizer, opened after the
+       last reset copy; the interface document states the cycles.
+     - testbench checks of each reset alone in mid-traffic
+     - open
+   * - R9
+     - The north-east region held the correlator and the filter at 84% and
+       more.
+     - serious
+     - The tracker moves to the centre, and each region is sized from its
+       unit's area.
+     - placement region density report, global route without overflow
+     - open
+   * - R10
+     - An unbalanced tree below a hand-made trunk, and an ICGx1 into an
+       SRAM clock pin, put the SRAM at about 430 ps of insertion.
+     - serious
+     - Equal gate depth on every leaf, strong gates on the SRAM clock pins,
+       the clock wire on M5, a budget for each level.
+     - own insertion and skew script after the tree and at sign-off
+     - open
+   * - R11
+     - The J3 stage summed two 10x10 products in one cycle, about 1,070 ps
+       at the slow corner.
+     - minor
+     - J3 is split into products and sums.
+     - placed timing at the slow corner
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - D = 1,024 and half of a window's pairs missing: the residual sum
+       halves while the stored-minus-predicted term does not, so the
+       innovation takes the wrong sign. With no pair at all the filter
+       undoes good corrections.
+     - serious
+     - The stored-minus-predicted term is scaled by ``n / N``. A window
+       with no counted pair makes no correction, and the covariance then
+       takes its predicted value.
+     - model run with missing pairs; testbench run with ``eq_valid`` low
+       for part of a window and for a whole window
+     - open
+   * - S2
+     - D = 1,024 with an angle gain of 0.1: without a delay term in the
+       angle correction the error update has a determinant of 1.24, and
+       the tracker diverges.
+     - serious
+     - ``KA = K1 + (L / N) K2``, formed in the gain recursion while its
+       multipliers are idle.
+     - model and testbench runs at D = 1,024 from the start-up gains
+     - open
+   * - S3
+     - WINDOW = 64 under a steady rotation: four groups with four
+       reference matrices, measured against one group's angles, leave a
+       24 mrad offset.
+     - serious
+     - Windows are aligned to groups, and the whole window is measured
+       against its first group's angles and matrix.
+     - model run at WINDOW = 64 under 1 Mrad/s
+     - open
+   * - S4
+     - At LANES = 3 the return has no defined format, and at 5 lanes the
+       symbols do not fit two slots.
+     - serious
+     - The plan states the stored symbol for every LANES value (the first
+       on-time sample of the cycle), how the symbol-phase bit starts and
+       moves, and that the selected slot must carry the stored symbol.
+     - LANES is set to 4 from the first synthesis; 3 and 5 are not
+       simulated
+     - open
+   * - S5
+     - An asynchronously asserted reset gates ``out_valid`` inside the
+       equalizer's setup window, and on release the ports open before the
+       logic leaves reset.
+     - serious
+     - The reset synchronizer asserts and releases on the clock, the port
+       gates are flops, and they open only after the last reset copy has
+       released.
+     - testbench checks of each reset alone; interface document timing
+     - open
+   * - S6
+     - Hold freezes the angle but the rate keeps taking corrections, and
+       clear keeps the old rate.
+     - serious
+     - Hold blocks every correction and the rate update, and clear zeroes
+       the angle, the rate and every correction in flight.
+     - model and testbench run of a long hold with a nonzero residual,
+       then release
+     - open
