@@ -204,13 +204,16 @@ Cross product: ``e = s(r) x s(m)``, that is ``e1 = r2 m3 - r3 m2``,
 ``e2 = r3 m1 - r1 m3``, ``e3 = r1 m2 - r2 m1``, exact. It is the
 antisymmetric part of the 3x3 outer product. The window sum of e over its
 counted pairs (32 bit each) and the count n are taken at the window's close.
-``E_k = SAT(RNE(sum_k, 2), 20)``.
+``E_k = SAT(RNE(w_k sum_k, 8), 20)`` with the weights ``w = (51, 77, 77)``.
 
 For a small residual rotation ``omega`` in the output frame, ``E`` is a
 positive multiple of ``omega`` on each axis. With the nominal level of the
 16QAM input (levels +-16 and +-48) one angle unit of residual gives about
-1.2 (axis 1) and 0.8 (axes 2 and 3) units of ``E`` over 16 pairs, so E is
-used in angle units without a scale factor.
+1.26 (axis 1) and 0.83 (axes 2 and 3) units of ``sum / 4`` over 16 pairs,
+because S1 of 16QAM varies less than S2 and S3. The weights bring each axis
+to 1.0, so E is in angle units. The innovation below cancels G only when
+this scale is 1.0, and the closed loop at D = 1,024 diverged with the
+unweighted sums.
 
 Jacobian. The residual is mapped into angle increments at the window's
 angles G. With ``c = COS(n2(G3))``, ``s = SIN(n2(G3))``:
@@ -297,9 +300,11 @@ of a Kalman filter without delay, and the loop is stable for every D.
 
 Start values. After core reset, while clear is set, and while tracking is
 disabled, the covariance takes its start values ``P11 = 1.0``, ``P12 = 0``
-and ``P22 = 1/64``, and the recursion restarts from them. A small start
+and ``P22 = 1/1024``, and the recursion restarts from them. A small start
 value of P22 keeps the first rate corrections small, because at long D the
-angle gain KA carries ``L / N`` times the rate gain.
+angle gain KA carries ``L / N`` times the rate gain. With 1/64 the first
+windows at D = 1,024 reached KA = 1.1 against 0.2 in the steady state, and
+the loop lost lock on a fixed fiber 0.26 rad (Stokes) from the identity.
 
 Loop latency
 ------------
@@ -372,7 +377,7 @@ Signal                              From → to    Meaning
 ==================================  ===========  ===============================
 ``angle[65:0]``                     tracker → conversion, delay line   A3, A2, A1 (22 bit each, A1 low)
 ``coef[LANES*128-1:0]``             conversion → rotator   broadcast registers, lane l at ``128 l``: a, b, c, d each {g, m, p} with p low
-``dl_sample[27:0]``, ``dl_valid``   delay line → correlator   paired input symbol, in the cycle three before the return register holds its pair
+``dl_sample[27:0]``, ``dl_valid``   delay line → correlator   paired input symbol, in the cycle five before the return register holds its pair (the monitor lane has five registers)
 ``dl_index[9:0]``                   delay line → correlator   that symbol's index
 ``dl_fill``                         delay line → correlator   the fill count has reached D + 64
 ``dl_restart``                      delay line → correlator   one-cycle pulse when the fill restarts

@@ -1,0 +1,195 @@
+Reference model
+===============
+
+The reference model in ``model/`` computes what Whinchat-SOPT does, bit for
+bit and cycle for cycle, from the arithmetic and the register cycles of the
+plan. It is written in Python with integers for every value the block
+holds, and NumPy only for the fiber and the noise. The RTL unit tests use
+its stage functions, and the top-level testbench compares the block's
+outputs with the vector sets that it writes.
+
+Running
+-------
+
+You run every command from the repository root.
+
+=====================================================  ==========================================
+Command                                                Result
+=====================================================  ==========================================
+``python3 model/tables.py --sv rtl/trig_tables.svh``   writes the table include of the RTL
+``python3 model/test_model.py``                        self-checks of the model, 0 failures to pass
+``python3 model/scenarios.py``                         closed-loop scenarios and their figures
+``python3 model/vectors.py``                           vector sets in ``tests/cases/``
+``python3 model/vectors.py --check``                   replays every set through the model
+=====================================================  ==========================================
+
+``scenarios.py`` takes ``--only TEXT`` to run the scenarios whose name
+contains TEXT. A scenario of 20,000 cycles takes about 12 s.
+
+Structure
+---------
+
+``model/tables.py`` holds ``SIN``, ``COS``, ``SEC`` and ``TAN`` as the plan
+defines them. Its include file gives the RTL the functions
+``sine_quarter`` (entries 0 to 256), ``secant`` and ``tangent`` (1,024
+entries each) as case statements, included inside a module body.
+
+``model/whinchat.py`` has one function for each step of the plan, so that a
+unit test can check a stage alone:
+
+==============================================================  ================================
+Functions                                                       Step
+==============================================================  ================================
+``rne``, ``sat``, ``wrap``                                      notation
+``convert_tables``, ``convert_j2j1``, ``convert_j3_products``,  conversion stages 1 to 5
+``convert_j3_sums``, ``coefficient_sums``
+``lane_preadd``, ``lane_products``, ``lane_sums``,              rotator lane
+``lane_output``, ``rotate``
+``stokes``, ``cross``, ``window_residual``                      measurement
+``jacobian_turn``, ``jacobian_scale``                           Jacobian
+``back_prediction``, ``stored_minus_predicted``,                innovation and corrections
+``innovation``, ``correction``
+``gain_predict``, ``gain_divide``, ``gain_gains``,              gain recursion, step by step
+``gain_covariance``, ``gain_step``
+==============================================================  ================================
+
+``Block(lanes)`` is the whole block. ``reset(config)`` puts the core logic
+into its state right after the synchronous core reset, and ``step(in_data,
+in_valid, eq_data, eq_valid, config)`` runs one core cycle and returns
+``(out_data, out_valid)`` at the pins in that cycle. ``out_data`` is
+``None`` until the first valid sample has reached the output register,
+because the rotator's data registers are not reset. The delay line's
+memory is kept across ``reset``, as the SRAMs keep their words.
+
+The ring interface and its clock crossing are not modeled. ``config`` is a
+``Config`` value that the model takes as the core's shadow copy in that
+cycle. Cycle 0 is the first cycle after core reset, in which the units
+leave reset and the input port opens (``doc/interface.rst``).
+
+Readings of the plan
+--------------------
+
+Where the plan leaves a detail open, the model takes the reading below. The
+RTL must follow the same reading, or the outputs differ.
+
+* The write index is the core cycle count modulo 1,024, so the symbol at
+  the pins in cycle t is written with index t + 1. The stored angles of a
+  group are those of cycle t - 4 for its first symbol at the pins in cycle t.
+* The returned symbol at the pins in cycle t is paired with index
+  ``t + 1 - D``, with D the clamped shadow value of cycle t. A window opens
+  at a return cycle whose paired index is a multiple of 16 and whose group
+  number is a multiple of ``N / 16``, with N taken from the shadow WINDOW
+  code of that cycle. It closes at the cycle whose paired index is
+  ``N - 1`` modulo N, and ``win_close`` follows 6 cycles later.
+* The fill count is 0 in cycle 0 and in the first cycle in which the shadow
+  D or ``RETURN_SLOT`` differs from the cycle before. A window opens only
+  when the count has reached ``D + 64`` in its first cycle. Before that no
+  window opens, closes or starts a gain step. A restart drops the open
+  window without a close.
+* ``q/4`` and ``q/2`` in the predict step are ``q >> 2`` and ``q >> 1``.
+* ``L = D + N / 2 + 10`` takes D and N from the shadow copy of the cycle it
+  is formed in, both in ``Lr`` and in ``KA``. The scaling by ``log2 N`` in
+  ``v`` and in ``drate`` uses the length of the closed window.
+* A gain step that starts with the close in cycle c (cycle 6 of the loop
+  table) takes ``P_u`` or ``P_p`` held in cycle c, and its gains and
+  covariances are held from cycle c + 16. The corrections of that close use
+  the gains held in cycle c + 3.
+* In every cycle with clear set or tracking disabled, the held gains are
+  zero, ``P_u`` and ``P_p`` take the start values, and a gain step restarts
+  from the start values. The first gains appear 16 cycles after the last
+  such cycle. Core reset acts in the same way in cycle 0.
+* A correction is made only if the window had a counted pair, tracking is
+  enabled and hold is low in cycle 10, and clear is low in cycles 6 to 10.
+  The angle update then applies hold and clear of cycle 11.
+* The rate register wraps at 32 bits. ``dA`` wraps at 22 bits.
+* The group converter of the correlator never takes the identity.
+
+Equalizer
+---------
+
+The scenarios and the testbench close the loop with the same equalizer. It
+is a fixed delay with an identity matrix and hard decisions, two symbols in
+each return word.
+
+* Each component of an on-time output sample (lanes 0 and 2) is decided to
+  96 if it is 64 or more, to 32 if it is 0 or more, to -32 if it is -64 or
+  more, and to -96 otherwise. An unknown ``out_data`` is decided as 0.
+* For an equalizer delay of ``2 d`` symbols, the word returned in cycle t
+  holds the decision of lane 0 of the output of cycle ``t - d`` in
+  ``eq_data[31:0]`` and that of lane 2 in ``eq_data[63:32]``. The block then
+  needs ``D = d + 5`` and ``RETURN_SLOT = 0``.
+* For ``2 d + 1`` symbols, ``eq_data[31:0]`` holds lane 2 of cycle
+  ``t - d - 1`` and ``eq_data[63:32]`` holds lane 0 of cycle ``t - d``.
+  The block then needs ``D = d + 5`` and ``RETURN_SLOT = 1``.
+* ``eq_valid`` in cycle t is ``out_valid`` of cycle ``t - d``, and is low
+  for ``t < d``.
+
+Noise settings
+--------------
+
+The reset values of NOISE are ``q = 0x00001`` and ``r = 0x40000`` (4.0).
+Only the ratio of q to r sets the gains. In the steady state these give
+``K1 = 0.063`` and ``K2 = 0.0020``, with ``KA = 0.073`` at D = 64 and
+``KA = 0.20`` at D = 1,024 (WINDOW 16). A larger q follows a faster
+acceleration, but at D = 1,024 the angle gain then carries ``L / N`` times
+a larger rate gain, which the 0.5 rad step turns into an overshoot. With
+q = 0x00004 the loop lost lock after that step at D = 1,024. q is the
+noise of one window step, so with WINDOW 32 or 64 you should multiply it by
+8 or 64 to keep the same tracking speed.
+
+Fiber and scenarios
+-------------------
+
+The fiber turns the transmitted Jones vectors of random DP-16QAM symbols
+(levels +-16 and +-48 on 7 bits) by a unitary matrix of the cycle. It
+carries two samples per symbol: the on-time sample is the symbol, and the
+off-time sample is the mean of its two neighbours. Gaussian noise of 3 LSB
+rms is added to every component, which is then rounded and clamped to 7
+bits. Every moving fiber speeds up evenly and reaches 1 Mrad/s of Stokes
+rotation in 4 us at the fastest, because no loop with 1 us of delay can
+follow a sudden start.
+
+The residual of a cycle is the Stokes angle of ``J(A) F``, with ``A`` the
+angles that rotated the sample at the pins and ``F`` the fiber's matrix. A
+scenario has settled when the mean residual of every later 16-cycle window
+stays below 100 mrad, counted in 16-cycle windows from the event (the
+start, the step, the end of the move or the release). The floor is the rms
+residual of the last quarter of the run.
+
+The table was made by ``python3 model/scenarios.py`` with 20,000 cycles for
+each scenario.
+
+=========================  ====  =================  ===========  ==========  ==========================
+Scenario                   D     Settling, windows  Floor, mrad  Peak, mrad  Fiber
+=========================  ====  =================  ===========  ==========  ==========================
+``rotation_s1``            64    0                  13.8         63          1 Mrad/s about S1
+``rotation_s1``            1024  387                29.1         452         1 Mrad/s about S1
+``rotation_generic``       64    did not settle     258.6        476         1 Mrad/s about (1, 0.6, -0.8)
+``rotation_generic``       1024  lost lock          2374         3136        1 Mrad/s about (1, 0.6, -0.8)
+``step_0.5rad``            64    81                 10.1         492         0.5 rad step
+``step_0.5rad``            1024  369                25.2         527         0.5 rad step
+``angle3_start``           64    0                  10.6         72          taken to angle 3 = 2^20
+``angle3_start``           1024  146                29.1         523         taken to angle 3 = 2^20
+``angle2_cross``           64    0                  13.2         108         through angle 2 = 2^19
+``angle2_cross``           1024  132                24.9         483         through angle 2 = 2^19
+``offset_start``           1024  124                25.1         256         fixed, 0.26 rad from the
+                                                                             identity at the start
+``odd_delay_slot1``        64    0                  13.8         63          119 symbols, slot 1
+``odd_delay_slot1``        1024  387                29.1         452         2,039 symbols, slot 1
+``missing_pairs``          64    0                  12.8         89          ``eq_valid`` low in part or
+                                                                             all of some windows
+``window32``               64    0                  12.3         89          WINDOW 32, q = 0x00008
+``window64``               64    257                11.1         116         WINDOW 64, q = 0x00040
+``hold_release``           64    8                  12.7         203         hold for 400 cycles at
+                                                                             0.5 Mrad/s
+``clear_D64``              64    4                  10.7         165         clear for 4 cycles
+=========================  ====  =================  ===========  ==========  ==========================
+
+The rotation about a fixed axis in general fails. Such a rotation takes
+angle 2 near 90 degrees Stokes once in each half turn, where the rates of
+angles 1 and 3 grow without bound and the secant and tangent tables
+saturate. The residual rose to about 400 mrad at each of those points at
+D = 64, and the loop lost lock at D = 1,024. A rotation about S1 moves only
+angle 1 and is tracked at both delays. At D = 1,024 the residual peaks near
+500 mrad while the fiber speeds up, which is close to where the decisions
+fail.
