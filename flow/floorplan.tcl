@@ -1,0 +1,201 @@
+# Floorplan
+
+source flow/setup.tcl
+read_verilog $build/synth.v
+link_design $top
+read_sdc constraints/func.sdc
+
+# Sum the area as scanned
+# Each plain flop is counted at the area of its scan twin, which it becomes after this stage.
+set db_block [ord::get_db_block]
+set scan_area 0.0
+set macro_area 0.0
+set unit_area [dict create]
+foreach inst [$db_block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[regsub {^DFFHQNx(\d)} [$master getName] {SDFHx\1} twin]} {
+        set area [expr {[[[ord::get_db] findMaster $twin] getWidth] * [$master getHeight] / 1e6}]
+    }
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set scan_area [expr {$scan_area + $area}]
+        set unit [unit_of [$inst getName]]
+        dict set unit_area $unit [expr {[dict exists $unit_area $unit] ? [dict get $unit_area $unit] + $area : $area}]
+    }
+}
+puts [format "Cell area as scanned %.1f um2, macros %.1f um2" $scan_area $macro_area]
+
+# Size the core
+set row 0.27
+set site_width 0.054
+set core_area [expr {($scan_area + $macro_area) / $utilization}]
+set core_height [expr {round(sqrt($core_area / $aspect) / $row) * $row}]
+set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+set margin [expr {4 * $row}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+
+# Place the SRAMs along the north edge
+# Their pins are all on the west edge of the macro. Pairs face each other, MY then R0,
+# so that the two pairs share one channel each and the outer edges carry no pins.
+set macros [lmap pair [lsort -dictionary -index 0 [lmap inst [$db_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    list [$inst getName] $inst
+}]] { lindex $pair 1 }]
+set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / 1000.0}]
+set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / 1000.0}]
+set x $core_left
+set y [expr {floor(($core_top - $macro_height) / 0.048) * 0.048}]
+set index 0
+foreach inst $macros {
+    set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    puts "Placed [$inst getName] at $x $y $orient"
+    set x [expr {$x + $macro_width + ($index % 2 == 0 ? $channel : 2 * $site_width * 10)}]
+    incr index
+}
+set macro_row_right [expr {$x - 20 * $site_width}]
+
+# Keep the channels and the gaps free of cells
+# A hard blockage covers the whole SRAM row, channels included, down to a row below the macros.
+set blockage_bottom [expr {$y - 2 * $row}]
+set dbu [$db_block getDbUnitsPerMicron]
+odb::dbBlockage_create $db_block [expr {round($core_left * $dbu)}] [expr {round($blockage_bottom * $dbu)}] \
+    [expr {round($macro_row_right * $dbu)}] [expr {round($core_top * $dbu)}]
+
+# Taps and end caps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2 -halo_width_y 2
+
+# Remove the taps inside the SRAM row, which holds no other cell
+set removed 0
+foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_L"} continue
+    set box [$inst getBBox]
+    if {[$box yMax] > round($blockage_bottom * $dbu) && [$box xMin] < round($macro_row_right * $dbu)} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+puts "Removed $removed taps from the SRAM row"
+
+# Size the rotator bands
+# Lane 0 is the top band. The ring interface takes the south-east corner of the lowest band,
+# which is made taller by the same area.
+set lanes [llength [lsearch -all -glob [dict keys $unit_area] lane*]]
+if {$lanes == 0} { error "no rotator lane found by name" }
+proc region_area {unit} { expr {[dict get $::unit_area $unit] / $::utilization} }
+set bands [dict create]
+set last [expr {$lanes - 1}]
+set band_height [expr {([region_area lane$last] + max([region_area ring_interface], 0.0)) / $core_width}]
+# Keep the ring box at least 8 um wide, because taps and end caps take a share of short rows.
+set ring_width [expr {max(8.0, [region_area ring_interface] / $band_height)}]
+set ring_left [expr {$core_right - $ring_width}]
+dict set bands lane$last [list $core_left $core_bottom $ring_left [expr {$core_bottom + $band_height}]]
+dict set bands ring_interface [list $ring_left $core_bottom $core_right [expr {$core_bottom + $band_height}]]
+set y [expr {$core_bottom + $band_height}]
+for {set lane [expr {$lanes - 2}]} {$lane >= 0} {incr lane -1} {
+    set height [expr {[region_area lane$lane] / $core_width}]
+    dict set bands lane$lane [list $core_left $y $core_right [expr {$y + $height}]]
+    set y [expr {$y + $height}]
+}
+set rotator_top $y
+
+# Size the centre band
+# The conversion sits west and the tracker east, under the correlator. Where the band reaches
+# the SRAM row, the blocked corner is left out of the conversion's area.
+set centre_area [expr {[region_area jones_convert] + [region_area kalman_tracker]}]
+set blocked_width [expr {$macro_row_right - $core_left}]
+set centre_height [expr {$centre_area / $core_width}]
+set overlap [expr {max(0.0, $rotator_top + $centre_height - $blockage_bottom)}]
+if {$overlap > 0} {
+    set centre_height [expr {($centre_area - $blocked_width * ($blockage_bottom - $rotator_top)) / ($core_width - $blocked_width)}]
+    set overlap [expr {$rotator_top + $centre_height - $blockage_bottom}]
+}
+set jones_width [expr {([region_area jones_convert] + $blocked_width * $overlap) / $centre_height}]
+if {$jones_width < $blocked_width} {
+    set jones_width [expr {[region_area jones_convert] / ($centre_height - $overlap)}]
+}
+set jones_right [expr {$core_left + $jones_width}]
+dict set bands jones_convert [list $core_left $rotator_top $jones_right [expr {$rotator_top + $centre_height}]]
+dict set bands kalman_tracker [list $jones_right $rotator_top $core_right [expr {$rotator_top + $centre_height}]]
+
+# Size the correlator in the north-east corner
+# It spans from the end of the SRAM row to the east edge, beside the eq_* pins and the SRAM channels.
+set stokes_left [expr {$macro_row_right + $channel}]
+set stokes_height [expr {[region_area stokes_correlator] / ($core_right - $stokes_left)}]
+dict set bands stokes_correlator [list $stokes_left [expr {$core_top - $stokes_height}] $core_right $core_top]
+if {$core_top - $stokes_height < $rotator_top + $centre_height} {
+    puts "Warning: the correlator region overlaps the centre band by [format %.2f [expr {$rotator_top + $centre_height - $core_top + $stokes_height}]] um"
+}
+
+# Make the regions
+# Each unit's cells are held inside its box, and other cells may still use the room left.
+dict for {unit box} $bands {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    set region [odb::dbRegion_create $db_block $unit]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $unit]
+    set members 0
+    foreach inst [$db_block getInsts] {
+        if {[unit_of [$inst getName]] eq $unit} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts [format "Region %-18s %7.2f %7.2f %7.2f %7.2f  %6d cells  planned %.0f%%" $unit {*}$box $members \
+        [expr {100.0 * [dict get $unit_area $unit] / (([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1]))}]]
+}
+
+# Pins of the west and east edges
+# Each lane's samples enter and leave at the height of its band. The valid bits go with lane 0.
+set eq_bottom [expr {$core_bottom + 2.0 * $core_height / 3.0}]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    lassign [dict get $bands lane$lane] x0 y0 x1 y1
+    set inputs [lmap bit [lsort -integer [lmap n [lsearch -all -inline -regexp [lmap t [$db_block getBTerms] {$t getName}] {^in_data}] {regsub {.*\[(\d+)\]} $n {\1}}]] {
+        if {$bit / 28 != $lane} continue
+        set _ "in_data\[$bit\]"
+    }]
+    set outputs [lmap bit [lsort -integer [lmap n [lsearch -all -inline -regexp [lmap t [$db_block getBTerms] {$t getName}] {^out_data}] {regsub {.*\[(\d+)\]} $n {\1}}]] {
+        if {$bit / 32 != $lane} continue
+        set _ "out_data\[$bit\]"
+    }]
+    if {$lane == 0} {
+        lappend inputs in_valid
+        lappend outputs out_valid
+    }
+    set out_top [expr {min($y1, $eq_bottom)}]
+    set_io_pin_constraint -pin_names $inputs -region [format "left:%.3f-%.3f" $y0 $y1]
+    set_io_pin_constraint -pin_names $outputs -region [format "right:%.3f-%.3f" $y0 $out_top]
+}
+set_io_pin_constraint -pin_names [concat [lmap bit [lsort -integer [lmap n [lsearch -all -inline -regexp [lmap t [$db_block getBTerms] {$t getName}] {^eq_data}] {regsub {.*\[(\d+)\]} $n {\1}}]] { set _ "eq_data\[$bit\]" }] eq_valid] \
+    -region [format "right:%.3f-%.3f" $eq_bottom $core_top]
+
+# Pins of the south edge
+# The core clock and reset enter at the south-west corner, where the clock spine ends.
+set_io_pin_constraint -pin_names {core_clk core_rst_n} -region [format "bottom:%.3f-%.3f" $core_left [expr {$core_left + 3}]]
+set ring_pins [list ring_clk ring_rst_n ring_in_frame ring_out_frame]
+foreach bit {0 1 2 3 4 5 6 7} { lappend ring_pins "ring_in_data\[$bit\]" "ring_out_data\[$bit\]" }
+set_io_pin_constraint -pin_names $ring_pins -region [format "bottom:%.3f-%.3f" $ring_left $core_right]
+set test_pins [list scan_en test_mode]
+foreach bit {0 1 2 3 4 5 6 7} { lappend test_pins "scan_in\[$bit\]" "scan_out\[$bit\]" }
+set_io_pin_constraint -pin_names $test_pins -region [format "bottom:%.3f-%.3f" [expr {$ring_left - 30}] $ring_left]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+
+# Save the floorplan
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

@@ -1,0 +1,45 @@
+# Kit and design set-up shared by the stages
+
+set top whinchat_sopt
+set build build/whinchat_sopt
+set platform $::env(FLOW_HOME)/platforms/asap7
+set kit_lib $platform/lib/NLDM
+
+# Read the technology and the cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+
+# Read the slow corner
+# LVT maps the logic and SLVT is there for repair. RVT gives the clock gates and the port drivers.
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $kit_lib/asap7sc7p5t_${group}_LVT_SS_nldm_*]
+    read_liberty [glob $kit_lib/asap7sc7p5t_${group}_SLVT_SS_nldm_*]
+}
+read_liberty [glob $kit_lib/asap7sc7p5t_SEQ_RVT_SS_nldm_*]
+read_liberty [glob $kit_lib/asap7sc7p5t_INVBUF_RVT_SS_nldm_*]
+read_liberty $kit_lib/fakeregfile_128x64.lib
+
+# Shared settings
+set utilization 0.54
+set aspect 1.2
+set channel 6.0
+set site asap7sc7p5t
+set signal_layers M2-M7
+
+# Bar cells that repair must not take
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDF* ICG* *_ASAP7_75t_R}
+
+# Find the unit of an instance from its name
+# The first level of the name is the unit's instance, and rotator lanes carry their index.
+proc unit_of {name} {
+    if {[regexp {^[^.]*rotator[^.]*\.lanes\\?\[(\d+)\\?\]\.} $name -> lane]} { return lane$lane }
+    if {[regexp {^[^.]*jones[^.]*\.broadcast\\?\[(\d+)\\?\]\.} $name -> lane]} { return lane$lane }
+    foreach unit {jones_convert stokes_correlator kalman_tracker ring_interface delay_line} {
+        set word [lindex [split $unit _] 0]
+        if {[regexp "^\[^.\]*${word}\[^.\]*\\." $name]} { return $unit }
+    }
+    return other
+}
