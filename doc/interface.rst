@@ -1,0 +1,235 @@
+Whinchat-SOPT interface
+=======================
+
+Whinchat-SOPT takes ``LANES`` dual-polarization samples per cycle on the
+west edge, returns them rotated on the east edge, and takes the
+equalizer's decisions back on the east edge. It runs on two clocks that are
+asynchronous to each other. ``core_clk`` (1.0 GHz) carries the sample path.
+``ring_clk`` (250 MHz) carries the daisy-chained register ring on the south
+edge, and the registers live in that domain. The core works from a copy of
+the registers that a handshake keeps up to date.
+
+A value "at the pins in cycle t" is sampled at the clock edge that ends
+cycle t, as in the plan. Cycle counts are in the clock of the port they
+name.
+
+Ports
+-----
+
+The timing budget is the external input or output delay against the clock
+of the port, with 0 ns as the minimum.
+
+==================  =====  ==============  =========  ================  ========================
+Port                Dir    Width           Clock      Edge              Budget
+==================  =====  ==============  =========  ================  ========================
+``core_clk``        in     1                          south, west end
+``core_rst_n``      in     1               core_clk   south, west end   asynchronous, active low
+``ring_clk``        in     1                          south
+``ring_rst_n``      in     1               ring_clk   south             asynchronous, active low
+``in_data``         in     28 x LANES      core_clk   west              input 0.4 ns
+``in_valid``        in     1               core_clk   west              input 0.4 ns
+``out_data``        out    32 x LANES      core_clk   east              output 0.35 ns
+``out_valid``       out    1               core_clk   east              output 0.35 ns
+``eq_data``         in     64              core_clk   east              input 0.5 ns
+``eq_valid``        in     1               core_clk   east              input 0.5 ns
+``ring_in_data``    in     8               ring_clk   south             input 1.6 ns
+``ring_in_frame``   in     1               ring_clk   south             input 1.6 ns
+``ring_out_data``   out    8               ring_clk   south             output 1.6 ns
+``ring_out_frame``  out    1               ring_clk   south             output 1.6 ns
+``scan_en``         in     1                          south             shift mode only
+``test_mode``       in     1                          south             shift mode only
+``scan_in``         in     8                          south             shift mode only
+``scan_out``        out    8                          south             shift mode only
+==================  =====  ==============  =========  ================  ========================
+
+In functional mode you must hold ``scan_en`` and ``test_mode`` low.
+``scan_out`` is then low. With ``test_mode`` high the reset synchronizers
+pass the reset pins straight through, so the scan controller owns reset.
+
+Samples and symbols
+-------------------
+
+Lane l of ``in_data`` holds bits ``28 l`` to ``28 l + 27``: X I in the low
+7 bits, then X Q, Y I and Y Q, each signed. Lane 0 is the earliest sample.
+``out_data`` uses the same order with 8-bit components, so lane l is at
+``32 l``. A sample at the pins in cycle t with ``in_valid`` set appears on
+``out_data`` in cycle t + 5 with ``out_valid`` set. While ``out_valid`` is
+low, ``out_data`` keeps the last valid sample. There is no backpressure.
+
+``eq_data`` carries two returned symbols of 32 bits, each in the order of
+an ``out_data`` lane. The DELAY register's ``RETURN_SLOT`` selects the slot
+that is used: bits 31 to 0 when it is 0, bits 63 to 32 when it is 1. The
+returned symbol at the pins in cycle t is paired with the input symbol that
+was at the pins in cycle t - D. ``eq_valid`` qualifies the whole word.
+
+Registers
+---------
+
+===  ========  =====  ===========================================  ==============
+Adr  Name      Bytes  Fields                                       Reset
+===  ========  =====  ===========================================  ==============
+0    NOISE     5      ``r`` [39:20], ``q`` [19:0], unsigned Q4.16  r 0x10000, q 0x00010
+1    WINDOW    1      tracking enable [2], length code [1:0]       0x04
+2    DELAY     2      ``RETURN_SLOT`` [11], D [10:0]               0x0040
+3    BYPASS    1      clear [2], hold [1], identity [0]            0x00
+4    STATUS    2      read only, see below                         0x0000
+5-7  reserved  1      read as 0, writes are ignored
+===  ========  =====  ===========================================  ==============
+
+Bits that the table does not name read as 0 and ignore writes. D is kept
+as written and clamped to 64 to 1,024 where it is used. Length code 0, 1 and
+2 select windows of 16, 32 and 64 pairs, and code 3 is 16. A ``r`` below 1.0
+counts as 1.0. The NOISE reset values are placeholders until the model's
+tuned defaults are adopted.
+
+STATUS holds the valid count of the last window [15:8], tracking enabled
+[1] and pairs enabled [0]. Bits 7 to 2 are 0.
+
+Ring frames
+-----------
+
+A frame is the run of bytes on ``ring_in_data`` while ``ring_in_frame`` is
+high, one byte per ``ring_clk`` cycle. Frames are separated by at least one
+cycle with the strobe low.
+
+==========  ===============================================================
+Byte        Content
+==========  ===============================================================
+0           hop count
+1           command: write [7], 0 [6:3], address [2:0]
+2 onwards   data bytes of the addressed register, least significant first
+==========  ===============================================================
+
+A frame is exactly ``2 + Bytes`` long, with Bytes from the register table.
+
+Forwarding. Every byte is sent on ``ring_out_data`` and ``ring_out_frame``
+exactly two ``ring_clk`` cycles after it was at the input pins. The hop byte
+goes out decremented by one, modulo 256. A frame whose hop count is 0 on
+arrival is addressed to this block, and its forwarded copy carries hop 255.
+Every other byte goes out as it came, except the data bytes of a read
+addressed to this block, which carry the register's value.
+``ring_out_data`` has a meaning only while ``ring_out_frame`` is high.
+
+Writes. An addressed write is executed only if its strobe was high for
+exactly ``2 + Bytes`` cycles. The register takes the new value at the edge
+that ends the second cycle after the first low strobe: if the last byte is
+at the pins in cycle L, the register holds the new value from cycle L + 3.
+A frame that is too short or too long is not executed, and its bytes are
+still forwarded as they came.
+
+Reads. The block samples the addressed register when the command byte is in
+its input register, one cycle after the command byte was at the pins, and
+shifts that value out in the data bytes. A read therefore returns one
+consistent value even if STATUS changes while the frame passes. Data bytes
+beyond the register's length are forwarded unchanged.
+
+Core copy
+---------
+
+The ring side holds a copy of all registers stable and toggles a request.
+The core side synchronizes the request in two flops, loads its copy in one
+cycle and returns the toggle as an acknowledge through two ``ring_clk``
+flops. The ring side then takes a new copy and toggles again, so the loop
+runs all the time. The core copy is loaded whole, so it never holds a mix
+of two register values.
+
+After a write, the core copy holds the new value no later than 6
+``ring_clk`` cycles plus 4 ``core_clk`` cycles after the start of cycle
+L + 3, that is 28 ns. The same bound holds after the release of either
+reset, counted from the cycle in which that domain's units leave reset.
+The bound contains one extra cycle of each clock for a synchronizer that
+resolves late. The unit test measured 23.4 ns at most.
+
+STATUS crosses the other way with the same scheme. The core holds a
+snapshot stable and toggles, and the ring side loads its copy. A STATUS
+read returns a value that the core held at most 12 ``ring_clk`` cycles
+earlier.
+
+Requests that meet
+------------------
+
+Read and write on one SRAM row. This never happens. The symbol read trails
+the write by D - 8 symbols and the angle read by D - 48 symbols, modulo
+1,024. For every D from 64 to 1,024 both distances lie between 8 and 1,008
+symbols, and a row holds two symbols, so the read row and the write row are
+always at least four rows apart.
+
+DELAY write in mid-traffic. When the core copy of D or ``RETURN_SLOT``
+changes, the fill count restarts and the correlator stops taking pairs. It
+takes pairs again from the first window start at which the count has
+reached D + 64, so no pair comes from a word written before the change. A
+write of the same value changes nothing.
+
+WINDOW write in mid-traffic. A new length code takes effect at the next
+window start, and the window in progress closes with its old length.
+Clearing tracking enable stops corrections from the next window close and
+sets the covariance to its start values, and the angles keep turning at
+their rates.
+
+BYPASS in the cycle a correction is taken. Hold and clear win. If the core
+copy has hold or clear set in the cycle in which the correction is rounded
+(cycle 11 of the loop table) or in which the angle register takes it (cycle
+12), the correction is dropped. Clear also zeroes the angles, the rates and
+every correction in flight. Identity acts only on the coefficient register
+of the conversion pipeline, so the tracker goes on measuring and correcting
+while the rotator passes samples unrotated.
+
+A frame that arrives while the core copy is loading. The ring side changes
+its held copy only when the core has acknowledged the last one, so a load
+always takes a complete, settled value. A write that lands during a load
+reaches the core in the next round, within the bound above. The core may
+therefore take the older or the newer value first, and never a mix.
+
+Two frames back to back. Frames separated by one low cycle are both
+parsed. The first write takes effect from cycle L + 3, and the command byte
+of a second frame with one low cycle between is sampled in cycle L + 4, so
+a read right after a write returns the new value. Two writes to the same
+register leave the second value. The core copy may skip the first of two
+quick writes.
+
+Resets
+------
+
+Each reset pin goes through its own two-flop synchronizer. Both its fall
+and its rise are taken on the clock edge, so the port gates switch only on
+clock edges. The synchronizer feeds one reset stage and then one copy for
+each unit, which the unit uses as a synchronous reset. A port gate opens in
+the cycle the unit copies release and closes one cycle before they assert.
+A low pulse must last at least one cycle to be seen.
+
+Core reset alone. The sample path, the delay line, the correlator, the
+tracker and the core side of both handshakes reset. The core copy takes
+the reset values of the registers while the units are in reset, and the
+ring values within the bound above after they leave it. The angles and
+rates restart at 0, and the fill count restarts. The ring registers, the
+ring copy of STATUS and the forwarding of frames are not disturbed.
+
+Ring reset alone. The registers take their reset values, and the core copy
+follows within the bound above, which restarts the fill count if D or
+``RETURN_SLOT`` was not at its reset value. Any frame in progress is cut. A
+forwarded frame reaches the next block with its strobe falling early, so it
+is dropped there. After the release the block neither parses nor forwards
+until ``ring_in_frame`` has been low for a cycle. The core keeps running.
+
+In the table, f is the first cycle in which the pin is low at the pins and
+r the first cycle in which it is high again, both in the clock of the
+port. The unit copies hold the units in reset from cycle f + 4 to cycle
+r + 3.
+
+==================  ==================================  ==================================================
+Port                Pin falls                           Pin rises
+==================  ==================================  ==================================================
+``in_valid``        taken up to f + 2, ignored from     taken again from r + 4
+                    f + 3
+``eq_valid``        taken up to f + 2, ignored from     taken again from r + 4
+                    f + 3
+``out_valid``       may be high up to f + 2, low from   may be high from r + 4, and is first high in
+                    f + 3                               r + 9 for traffic from r + 4
+``ring_in_frame``   bytes at the pins up to f are       parsed after a low strobe in cycle r + 4 or
+                    forwarded, later ones are not       later, so the earliest accepted byte is in r + 5
+``ring_out_frame``  may be high up to f + 2, low from   may be high from r + 4, and the earliest forwarded
+                    f + 3                               byte is in r + 7
+==================  ==================================  ==================================================
+
+A strobe that is low only before cycle r + 4 does not arm the parser, so
+you must drop it again after the release before the first frame.
