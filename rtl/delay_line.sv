@@ -1,7 +1,7 @@
 // Delay line
 
 module delay_line #(
-  parameter int LANES = 4,
+  parameter int LANES = 3,
   // The angle stream reads this many symbols ahead of the symbol stream.
   // It must stay within 38 to 54: below 38 a group's angles reach the
   // correlator less than 24 cycles before its first symbol, and above 54 the

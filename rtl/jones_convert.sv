@@ -1,7 +1,7 @@
 // Angle to Jones conversion
 
 module jones_convert #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                  clk,
   input  logic                  scan_en,

@@ -1,7 +1,7 @@
 // Rotator
 
 module rotator #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                  clk,
   input  logic                  rst,

@@ -1,7 +1,7 @@
 // Whinchat-SOPT top
 
 module whinchat_sopt #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                core_clk,
   input  logic                core_rst_n,
