@@ -54,13 +54,20 @@ Lane l of ``in_data`` holds bits ``28 l`` to ``28 l + 27``: X I in the low
 ``out_data`` uses the same order with 8-bit components, so lane l is at
 ``32 l``. A sample at the pins in cycle t with ``in_valid`` set appears on
 ``out_data`` in cycle t + 5 with ``out_valid`` set. While ``out_valid`` is
-low, ``out_data`` keeps the last valid sample. There is no backpressure.
+low, ``out_data`` keeps the last valid sample. The data registers have no
+reset, so ``out_data`` is undefined from core reset until the first valid
+output. There is no backpressure.
 
 ``eq_data`` carries two returned symbols of 32 bits, each in the order of
 an ``out_data`` lane. The DELAY register's ``RETURN_SLOT`` selects the slot
 that is used: bits 31 to 0 when it is 0, bits 63 to 32 when it is 1. The
 returned symbol at the pins in cycle t is paired with the input symbol that
 was at the pins in cycle t - D. ``eq_valid`` qualifies the whole word.
+The paired symbol is the first on-time sample of its input cycle (lane 0,
+or lane 1 in every other valid cycle when LANES is odd). An equalizer that
+returns the on-time decisions of each output cycle in order, the first in
+bits 31 to 0, needs ``RETURN_SLOT = 0``, and one that returns it in bits 63
+to 32 needs ``RETURN_SLOT = 1``.
 
 Registers
 ---------
@@ -68,7 +75,7 @@ Registers
 ===  ========  =====  ===========================================  ==============
 Adr  Name      Bytes  Fields                                       Reset
 ===  ========  =====  ===========================================  ==============
-0    NOISE     5      ``r`` [39:20], ``q`` [19:0], unsigned Q4.16  r 0x10000, q 0x00010
+0    NOISE     5      ``r`` [39:20], ``q`` [19:0], unsigned Q4.16  r 0x40000, q 0x00001
 1    WINDOW    1      tracking enable [2], length code [1:0]       0x04
 2    DELAY     2      ``RETURN_SLOT`` [11], D [10:0]               0x0040
 3    BYPASS    1      clear [2], hold [1], identity [0]            0x00
@@ -79,8 +86,7 @@ Adr  Name      Bytes  Fields                                       Reset
 Bits that the table does not name read as 0 and ignore writes. D is kept
 as written and clamped to 64 to 1,024 where it is used. Length code 0, 1 and
 2 select windows of 16, 32 and 64 pairs, and code 3 is 16. A ``r`` below 1.0
-counts as 1.0. The NOISE reset values are placeholders until the model's
-tuned defaults are adopted.
+counts as 1.0.
 
 STATUS holds the valid count of the last window [15:8], tracking enabled
 [1] and pairs enabled [0]. Bits 7 to 2 are 0.
@@ -166,10 +172,12 @@ Clearing tracking enable stops corrections from the next window close and
 sets the covariance to its start values, and the angles keep turning at
 their rates.
 
-BYPASS in the cycle a correction is taken. Hold and clear win. If the core
-copy has hold or clear set in the cycle in which the correction is rounded
-(cycle 11 of the loop table) or in which the angle register takes it (cycle
-12), the correction is dropped. Clear also zeroes the angles, the rates and
+BYPASS in the cycle a correction is taken. Hold and clear win. The
+correction of a window is dropped if the core copy has tracking enable
+clear or hold set in cycle 10 of the loop table, when the correction is
+rounded into its register, or clear set in any of cycles 6 to 10. The
+angle and rate registers then take it at the end of cycle 11 unless hold or
+clear is set in that cycle. Clear also zeroes the angles, the rates and
 every correction in flight. Identity acts only on the coefficient register
 of the conversion pipeline, so the tracker goes on measuring and correcting
 while the rotator passes samples unrotated.

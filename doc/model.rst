@@ -53,7 +53,7 @@ Functions                                                       Step
 ``gain_covariance``, ``gain_step``
 ==============================================================  ================================
 
-``Block(lanes)`` is the whole block. ``reset(config)`` puts the core logic
+``Block(lanes)`` is the whole block, with three lanes unless told. ``reset(config)`` puts the core logic
 into its state right after the synchronous core reset, and ``step(in_data,
 in_valid, eq_data, eq_valid, config)`` runs one core cycle and returns
 ``(out_data, out_valid)`` at the pins in that cycle. ``out_data`` is
@@ -64,7 +64,12 @@ memory is kept across ``reset``, as the SRAMs keep their words.
 The ring interface and its clock crossing are not modeled. ``config`` is a
 ``Config`` value that the model takes as the core's shadow copy in that
 cycle. Cycle 0 is the first cycle after core reset, in which the units
-leave reset and the input port opens (``doc/interface.rst``).
+leave reset and the input port opens (``doc/interface.rst``). The core copy
+holds the registers' reset values through core reset and is reloaded by
+the handshake after it, so the scenarios and vector sets give the model the
+reset values up to cycle 4 and the set's own values from cycle 5
+(``SHADOW_LOAD_CYCLE`` in ``model/scenarios.py``). The testbench releases
+core reset on the phase of the handshake that gives that cycle.
 
 Readings of the plan
 --------------------
@@ -79,7 +84,7 @@ RTL must follow the same reading, or the outputs differ.
   ``t + 1 - D``, with D the clamped shadow value of cycle t. A window opens
   at a return cycle whose paired index is a multiple of 16 and whose group
   number is a multiple of ``N / 16``, with N taken from the shadow WINDOW
-  code of that cycle. It closes at the cycle whose paired index is
+  code of cycle t - 3. It closes at the cycle whose paired index is
   ``N - 1`` modulo N, and ``win_close`` follows 6 cycles later.
 * The fill count is 0 in cycle 0 and in the first cycle in which the shadow
   D or ``RETURN_SLOT`` differs from the cycle before. A window opens only
@@ -87,8 +92,9 @@ RTL must follow the same reading, or the outputs differ.
   window opens, closes or starts a gain step. A restart drops the open
   window without a close.
 * ``q/4`` and ``q/2`` in the predict step are ``q >> 2`` and ``q >> 1``.
-* ``L = D + N / 2 + 10`` takes D and N from the shadow copy of the cycle it
-  is formed in, both in ``Lr`` and in ``KA``. The scaling by ``log2 N`` in
+* ``L = D + N / 2 + 10`` in ``Lr`` takes D and N from the shadow copy of the
+  cycle it is formed in. The gain recursion takes q, r, D and N (for ``KA``)
+  from the shadow copy of the cycle before it starts. The scaling by ``log2 N`` in
   ``v`` and in ``drate`` uses the length of the closed window.
 * A gain step that starts with the close in cycle c (cycle 6 of the loop
   table) takes ``P_u`` or ``P_p`` held in cycle c, and its gains and
@@ -97,32 +103,39 @@ RTL must follow the same reading, or the outputs differ.
 * In every cycle with clear set or tracking disabled, the held gains are
   zero, ``P_u`` and ``P_p`` take the start values, and a gain step restarts
   from the start values. The first gains appear 16 cycles after the last
-  such cycle. Core reset acts in the same way in cycle 0.
+  such cycle. Core reset acts in the same way in cycle -1, so the first
+  gains after reset are held from cycle 15.
 * A correction is made only if the window had a counted pair, tracking is
   enabled and hold is low in cycle 10, and clear is low in cycles 6 to 10.
   The angle update then applies hold and clear of cycle 11.
 * The rate register wraps at 32 bits. ``dA`` wraps at 22 bits.
 * The group converter of the correlator never takes the identity.
+* The tracking bit of STATUS is the shadow copy's tracking enable of the
+  cycle before, and 0 in cycle 0.
 
 Equalizer
 ---------
 
 The scenarios and the testbench close the loop with the same equalizer. It
-is a fixed delay with an identity matrix and hard decisions, two symbols in
-each return word.
+is a fixed delay of E cycles with an identity matrix and hard decisions. A
+sample is on time when its index, counted over the valid cycles since core
+reset, is even, so an output cycle holds two on-time samples (lanes 0 and
+2) or one (lane 1) in turn when LANES is 3.
 
-* Each component of an on-time output sample (lanes 0 and 2) is decided to
-  96 if it is 64 or more, to 32 if it is 0 or more, to -32 if it is -64 or
-  more, and to -96 otherwise. An unknown ``out_data`` is decided as 0.
-* For an equalizer delay of ``2 d`` symbols, the word returned in cycle t
-  holds the decision of lane 0 of the output of cycle ``t - d`` in
-  ``eq_data[31:0]`` and that of lane 2 in ``eq_data[63:32]``. The block then
-  needs ``D = d + 5`` and ``RETURN_SLOT = 0``.
-* For ``2 d + 1`` symbols, ``eq_data[31:0]`` holds lane 2 of cycle
-  ``t - d - 1`` and ``eq_data[63:32]`` holds lane 0 of cycle ``t - d``.
-  The block then needs ``D = d + 5`` and ``RETURN_SLOT = 1``.
-* ``eq_valid`` in cycle t is ``out_valid`` of cycle ``t - d``, and is low
-  for ``t < d``.
+* Each component of an on-time output sample is decided to 96 if it is 64
+  or more, to 32 if it is 0 or more, to -32 if it is -64 or more, and to
+  -96 otherwise. An unknown ``out_data`` is decided as 0.
+* The word returned in cycle t holds the decision on the first on-time
+  sample of output cycle ``t - E`` in ``eq_data[31:0]`` and that on the
+  second, if any, in ``eq_data[63:32]`` (0 when there is none). The block
+  then needs ``D = E + 5`` and ``RETURN_SLOT = 0``.
+* An equalizer that frames its words the other way (an odd delay in
+  symbols at four lanes) returns the first on-time sample of cycle
+  ``t - E`` in ``eq_data[63:32]`` and the last on-time sample of cycle
+  ``t - E - 1`` in ``eq_data[31:0]``. The block then needs ``D = E + 5`` and
+  ``RETURN_SLOT = 1``.
+* ``eq_valid`` in cycle t is ``out_valid`` of cycle ``t - E``, and is low
+  for ``t < E``.
 
 Noise settings
 --------------
@@ -143,7 +156,9 @@ Fiber and scenarios
 The fiber turns the transmitted Jones vectors of random DP-16QAM symbols
 (levels +-16 and +-48 on 7 bits) by a unitary matrix of the cycle. It
 carries two samples per symbol: the on-time sample is the symbol, and the
-off-time sample is the mean of its two neighbours. Gaussian noise of 3 LSB
+off-time sample is the mean of its two neighbours. Samples are numbered
+over the valid cycles only, as the block counts them, and idle cycles carry
+zero. Gaussian noise of 3 LSB
 rms is added to every component, which is then rounded and clamped to 7
 bits. Every moving fiber speeds up evenly and reaches 1 Mrad/s of Stokes
 rotation in 4 us at the fastest, because no loop with 1 us of delay can
@@ -156,40 +171,42 @@ stays below 100 mrad, counted in 16-cycle windows from the event (the
 start, the step, the end of the move or the release). The floor is the rms
 residual of the last quarter of the run.
 
-The table was made by ``python3 model/scenarios.py`` with 20,000 cycles for
-each scenario.
+The table was made by ``python3 model/scenarios.py`` at three lanes, with
+20,000 cycles for each scenario.
 
 =========================  ====  =================  ===========  ==========  ==========================
 Scenario                   D     Settling, windows  Floor, mrad  Peak, mrad  Fiber
 =========================  ====  =================  ===========  ==========  ==========================
-``rotation_s1``            64    0                  13.8         63          1 Mrad/s about S1
-``rotation_s1``            1024  387                29.1         452         1 Mrad/s about S1
-``rotation_generic``       64    did not settle     258.6        476         1 Mrad/s about (1, 0.6, -0.8)
-``rotation_generic``       1024  lost lock          2374         3136        1 Mrad/s about (1, 0.6, -0.8)
-``step_0.5rad``            64    81                 10.1         492         0.5 rad step
-``step_0.5rad``            1024  369                25.2         527         0.5 rad step
-``angle3_start``           64    0                  10.6         72          taken to angle 3 = 2^20
-``angle3_start``           1024  146                29.1         523         taken to angle 3 = 2^20
-``angle2_cross``           64    0                  13.2         108         through angle 2 = 2^19
-``angle2_cross``           1024  132                24.9         483         through angle 2 = 2^19
-``offset_start``           1024  124                25.1         256         fixed, 0.26 rad from the
+``rotation_s1``            64    0                  17.2         58          1 Mrad/s about S1
+``rotation_s1``            1024  366                32.9         430         1 Mrad/s about S1
+``rotation_generic``       64    did not settle     244.9        631         1 Mrad/s about (1, 0.6, -0.8)
+``rotation_generic``       1024  lost lock          2470         3134        1 Mrad/s about (1, 0.6, -0.8)
+``step_0.5rad``            64    87                 12.6         512         0.5 rad step
+``step_0.5rad``            1024  325                25.9         534         0.5 rad step
+``angle3_start``           64    0                  10.2         70          taken to angle 3 = 2^20
+``angle3_start``           1024  83                 23.7         476         taken to angle 3 = 2^20
+``angle2_cross``           64    0                  14.6         108         through angle 2 = 2^19
+``angle2_cross``           1024  154                26.9         478         through angle 2 = 2^19
+``offset_start``           1024  106                27.6         256         fixed, 0.26 rad from the
                                                                              identity at the start
-``odd_delay_slot1``        64    0                  13.8         63          119 symbols, slot 1
-``odd_delay_slot1``        1024  387                29.1         452         2,039 symbols, slot 1
-``missing_pairs``          64    0                  12.8         89          ``eq_valid`` low in part or
+``odd_delay_slot1``        64    0                  17.2         58          framed the other way,
+                                                                             slot 1
+``odd_delay_slot1``        1024  366                32.9         430         framed the other way,
+                                                                             slot 1
+``missing_pairs``          64    0                  17.2         94          ``eq_valid`` low in part or
                                                                              all of some windows
-``window32``               64    0                  12.3         89          WINDOW 32, q = 0x00008
-``window64``               64    257                11.1         116         WINDOW 64, q = 0x00040
-``hold_release``           64    8                  12.7         203         hold for 400 cycles at
+``window32``               64    0                  15.4         78          WINDOW 32, q = 0x00008
+``window64``               64    257                13.5         116         WINDOW 64, q = 0x00040
+``hold_release``           64    10                 14.7         204         hold for 400 cycles at
                                                                              0.5 Mrad/s
-``clear_D64``              64    4                  10.7         165         clear for 4 cycles
+``clear_D64``              64    4                  12.6         165         clear for 4 cycles
 =========================  ====  =================  ===========  ==========  ==========================
 
 The rotation about a fixed axis in general fails. Such a rotation takes
 angle 2 near 90 degrees Stokes once in each half turn, where the rates of
 angles 1 and 3 grow without bound and the secant and tangent tables
-saturate. The residual rose to about 400 mrad at each of those points at
+saturate. The residual rose to about 600 mrad at each of those points at
 D = 64, and the loop lost lock at D = 1,024. A rotation about S1 moves only
 angle 1 and is tracked at both delays. At D = 1,024 the residual peaks near
-500 mrad while the fiber speeds up, which is close to where the decisions
+430 mrad while the fiber speeds up, which is close to where the decisions
 fail.

@@ -32,7 +32,7 @@ Sizes
 -----
 
 The lane count ``LANES`` is a parameter of the top module (3 to 5, default
-4). Each lane carries one sample of both polarizations per cycle at two
+3). Each lane carries one sample of both polarizations per cycle at two
 samples per symbol, so the block takes ``LANES / 2`` symbols per ns.
 
 Numeric formats
@@ -107,7 +107,10 @@ Conversion pipeline. Each stage is one register.
 6. Broadcast: one copy of the 128 bits for each lane, placed with the lane.
 
 The broadcast register in cycle t therefore holds the matrix of the angles
-that the angle register held in cycle t - 6.
+that the angle register held in cycle t - 6. The first stages have no
+reset, so the coefficient register takes the identity while the core is in
+reset and for four cycles after. A sample is thus never rotated by angles
+from before a core reset, however short the reset was.
 
 Rotator
 -------
@@ -164,10 +167,15 @@ was at the input pins in cycle ``t - D``, where D is the DELAY register's
 value clamped to 64 to 1,024. ``RETURN_SLOT`` selects ``eq_data[31:0]``
 (0) or ``eq_data[63:32]`` (1). D must equal the round trip from the input
 pins through the equalizer to the return pins, and the equalizer must place
-in the selected slot the decision on the stored symbol. When LANES is 4
-these are the even symbols, and ``RETURN_SLOT`` absorbs an odd equalizer
-delay in symbols. When LANES is 3 or 5, the selected slot must follow the
-symbol-phase bit.
+in the selected slot the decision on the stored symbol. The equalizer
+returns in each cycle the decisions on the on-time samples of one output
+cycle, the first in slot 0 and the second, if any, in slot 1. The stored
+symbol is the first of them, so ``RETURN_SLOT`` is 0 for such an
+equalizer at any LANES. An equalizer that frames its words one symbol later
+(an odd delay in symbols when LANES is 4) returns the stored symbol in slot
+1 and the symbol before it in slot 0, and then needs ``RETURN_SLOT = 1``.
+When LANES is 3 or 5 the symbol-phase bit only decides which lane holds the
+stored symbol, and the slot does not change with it.
 
 The delay line reads each word once for its two symbols and once for its
 angle bits, on alternate cycles, so the single read port of each macro
@@ -185,7 +193,9 @@ Measurement
 A window is 16, 32 or 64 pairs (WINDOW length code 0, 1, 2; code 3 is 16).
 Windows follow the groups of the paired symbols: a window of N pairs covers
 ``N / 16`` groups and starts at a group whose number is a multiple of
-``N / 16``. A new length takes effect at the next window start. A pair
+``N / 16``. A new length takes effect at the next window start. The length
+code is taken three cycles before the window's first pair is at the return
+pins, because the monitor matrix must be chosen by then. A pair
 counts when its stored valid bit, ``eq_valid`` and the fill condition are
 all set. Windows count cycles, not valid pairs.
 
@@ -205,6 +215,9 @@ Cross product: ``e = s(r) x s(m)``, that is ``e1 = r2 m3 - r3 m2``,
 antisymmetric part of the 3x3 outer product. The window sum of e over its
 counted pairs (32 bit each) and the count n are taken at the window's close.
 ``E_k = SAT(RNE(w_k sum_k, 8), 20)`` with the weights ``w = (51, 77, 77)``.
+A Stokes component is at most 1,024 in size, so ``|e_k|`` is below ``2**21``
+and the sum of 64 pairs below ``2**27``. The sum never wraps, and the
+weights may be applied to each pair before the sum (35 bits and a sign).
 
 For a small residual rotation ``omega`` in the output frame, ``E`` is a
 positive multiple of ``omega`` on each axis. With the nominal level of the
@@ -273,7 +286,9 @@ the angle register and the table stage, and the loop has no timing
 exception.
 
 Gain recursion. The recursion does not depend on data, except for one bit
-(whether the window had a counted pair). It starts in the cycle after a
+(whether the window had a counted pair). It takes q, r, D and N through a
+register of its own, so these reach the recursion one cycle after the
+shadow copy changes. It starts in the cycle after a
 window's close and finishes within 16 cycles:
 
 ================  ======  ===================================================
@@ -300,7 +315,10 @@ of a Kalman filter without delay, and the loop is stable for every D.
 
 Start values. After core reset, while clear is set, and while tracking is
 disabled, the covariance takes its start values ``P11 = 1.0``, ``P12 = 0``
-and ``P22 = 1/1024``, and the recursion restarts from them. A small start
+and ``P22 = 1/1024``, and the recursion restarts from them. The last
+cycle of core reset starts the first step, so the first gains are held
+from cycle 15 after the release (cycle 0 being the first cycle out of
+reset). A small start
 value of P22 keeps the first rate corrections small, because at long D the
 angle gain KA carries ``L / N`` times the rate gain. With 1/64 the first
 windows at D = 1,024 reached KA = 1.1 against 0.2 in the steady state, and

@@ -14,10 +14,14 @@ import whinchat as model
 TURN = 1 << 22
 UNITS_PER_RADIAN = TURN / (2 * math.pi)
 LEVELS = np.array([-48, -16, 16, 48])
-LANES = 4
+LANES = 3
 PIPELINE = 5
 SETTLE_LIMIT_MRAD = 100.0
 RAMP_CYCLES = 4000
+
+# The core copy of the registers holds their reset values through core
+# reset and takes the scenario's values in this cycle, as in the testbench
+SHADOW_LOAD_CYCLE = 5
 
 
 # Fiber
@@ -57,35 +61,43 @@ class Fiber:
         return axis_rotation(self.axis, self.stokes_angle(cycle)) @ base
 
 
-def transmitted(cycles, rng):
-    return LEVELS[rng.integers(0, 4, size=(cycles * 2 + 1, 4))]
+def transmitted(count, rng):
+    return LEVELS[rng.integers(0, 4, size=(count, 4))]
 
 
-def received_samples(fiber, cycles, noise, seed):
-    """Input words for every cycle: two symbols per cycle on lanes 0 and 2,
-    the off-time samples on lanes 1 and 3 the mean of their neighbours."""
+def received_samples(fiber, cycles, noise, seed, valid, lanes=LANES):
+    """Input words for every cycle. The samples are numbered over the valid
+    cycles only, at two a symbol: an even sample is the symbol itself and an
+    odd one the mean of its two neighbours. Idle cycles carry zero."""
     rng = np.random.default_rng(seed)
-    symbols = transmitted(cycles, rng)
+    valid_cycles = [cycle for cycle in range(cycles) if valid[cycle]]
+    sample_count = len(valid_cycles) * lanes
+    symbol_count = sample_count // 2 + 2
+    symbols = transmitted(symbol_count, rng)
     complex_symbols = np.stack([symbols[:, 0] + 1j * symbols[:, 1],
                                 symbols[:, 2] + 1j * symbols[:, 3]], axis=1)
     rotated = np.empty_like(complex_symbols)
-    for cycle in range(cycles + 1):
-        matrix = fiber.matrix(cycle)
-        for k in (2 * cycle, 2 * cycle + 1):
-            if k < len(complex_symbols):
-                rotated[k] = matrix @ complex_symbols[k]
-    on_time = rotated[:2 * cycles + 1]
-    off_time = (on_time[:-1] + on_time[1:]) / 2
-    samples = np.empty((cycles * 4, 2), complex)
-    samples[0::2] = on_time[:2 * cycles]
-    samples[1::2] = off_time[:2 * cycles]
+    matrices = {}
+    for k in range(symbol_count):
+        position = min(2 * k // lanes, len(valid_cycles) - 1) if valid_cycles else 0
+        cycle = valid_cycles[position] if valid_cycles else 0
+        if cycle not in matrices:
+            matrices[cycle] = fiber.matrix(cycle)
+        rotated[k] = matrices[cycle] @ complex_symbols[k]
+    samples = np.empty((2 * symbol_count - 1, 2), complex)
+    samples[0::2] = rotated
+    samples[1::2] = (rotated[:-1] + rotated[1:]) / 2
+    samples = samples[:sample_count]
     parts = np.stack([samples[:, 0].real, samples[:, 0].imag,
                       samples[:, 1].real, samples[:, 1].imag], axis=1)
     parts = parts + rng.normal(0.0, noise, parts.shape)
     quantized = np.clip(np.rint(parts), -64, 63).astype(np.int64) & 0x7F
     lane_words = (quantized[:, 0] | (quantized[:, 1] << 7) | (quantized[:, 2] << 14)
-                  | (quantized[:, 3] << 21)).reshape(cycles, 4).tolist()
-    return [a | (b << 28) | (c << 56) | (d << 84) for a, b, c, d in lane_words]
+                  | (quantized[:, 3] << 21)).reshape(-1, lanes).tolist()
+    words = [0] * cycles
+    for cycle, parts_of_cycle in zip(valid_cycles, lane_words):
+        words[cycle] = model.pack_lanes(parts_of_cycle, 7)
+    return words
 
 
 # Equalizer
@@ -104,28 +116,43 @@ def decide_symbol(word):
     return model.pack_sample([decide(v) for v in model.unpack_sample(word & 0xFFFFFFFF, 8)], 8)
 
 
-class Equalizer:
-    """Fixed delay of `symbol_delay` symbols, identity matrix, hard decisions
-    of the on-time output samples (lanes 0 and 2), two symbols a word."""
+def on_time_lanes(valid_count, lanes=LANES):
+    return [lane for lane in range(lanes) if (lanes * valid_count + lane) % 2 == 0]
 
-    def __init__(self, symbol_delay):
-        self.cycles = symbol_delay // 2
-        self.odd = symbol_delay % 2
+
+class Equalizer:
+    """Fixed delay of `cycles`, identity matrix, hard decisions of the
+    on-time output samples. The word of cycle t holds the decisions of
+    output cycle t - cycles, the first on-time sample in the low slot and
+    the second, if any, in the high one. An equalizer that frames its
+    words the other way (`odd`) puts the first on-time sample in the high
+    slot and the last one of the cycle before in the low slot."""
+
+    def __init__(self, cycles, odd=0, lanes=LANES):
+        self.cycles = cycles
+        self.odd = odd
+        self.lanes = lanes
+        self.valid_count = 0
         self.history = []
 
     def push(self, out_data, out_valid):
         data = out_data or 0
-        self.history.append((decide_symbol(data), decide_symbol(data >> 64), out_valid))
+        lanes = on_time_lanes(self.valid_count, self.lanes)
+        decisions = [decide_symbol(data >> (32 * lane)) for lane in lanes]
+        first = decisions[0]
+        second = decisions[1] if len(decisions) > 1 else 0
+        self.history.append((first, second, decisions[-1], out_valid))
+        self.valid_count += out_valid
 
     def word(self, cycle):
         newest = cycle - self.cycles
         if newest < 0:
             return 0, 0
-        lane0, lane2, valid = self.history[newest]
+        first, second, _, valid = self.history[newest]
         if not self.odd:
-            return lane0 | (lane2 << 32), valid
-        older = self.history[newest - 1][1] if newest >= 1 else 0
-        return older | (lane0 << 32), valid
+            return first | (second << 32), valid
+        older = self.history[newest - 1][2] if newest >= 1 else 0
+        return older | (first << 32), valid
 
     @property
     def block_delay(self):
@@ -143,7 +170,8 @@ class Scenario:
     name: str
     cycles: int
     fiber: Fiber
-    symbol_delay: int
+    delay: int
+    odd: int = 0
     config: model.Config = field(default_factory=model.Config)
     events: dict = field(default_factory=dict)
     eq_gate: object = None
@@ -153,8 +181,12 @@ class Scenario:
     seed: int = 1
 
 
+def equalizer_for(scenario):
+    return Equalizer(scenario.delay - PIPELINE, scenario.odd)
+
+
 def config_for(scenario, **fields):
-    equalizer = Equalizer(scenario.symbol_delay)
+    equalizer = equalizer_for(scenario)
     return scenario.config.changed(delay=equalizer.block_delay,
                                    return_slot=equalizer.return_slot, **fields)
 
@@ -162,25 +194,29 @@ def config_for(scenario, **fields):
 def run(scenario, trace=None):
     """Run the block against the fiber and equalizer; return the residual
     angle (mrad Stokes) of every cycle's input sample."""
-    inputs = received_samples(scenario.fiber, scenario.cycles, scenario.noise, scenario.seed)
-    equalizer = Equalizer(scenario.symbol_delay)
+    valid = [1 if scenario.in_gate is None else int(scenario.in_gate(cycle))
+             for cycle in range(scenario.cycles)]
+    inputs = received_samples(scenario.fiber, scenario.cycles, scenario.noise, scenario.seed, valid)
+    equalizer = equalizer_for(scenario)
     config = config_for(scenario)
+    reset_config = model.Config()
     block = model.Block(LANES)
-    block.reset(config)
+    block.reset(reset_config)
     angles = []
     residual = []
     for cycle in range(scenario.cycles):
         if cycle in scenario.events:
             config = config.changed(**scenario.events[cycle])
+        shadow = config if cycle >= SHADOW_LOAD_CYCLE else reset_config
         eq_data, eq_valid = equalizer.word(cycle)
         if scenario.eq_gate is not None and not scenario.eq_gate(cycle):
             eq_valid = 0
-        in_valid = 1 if scenario.in_gate is None else scenario.in_gate(cycle)
+        in_valid = valid[cycle]
         angles.append(block.angles())
-        out_data, out_valid = block.step(inputs[cycle], in_valid, eq_data, eq_valid, config)
+        out_data, out_valid = block.step(inputs[cycle], in_valid, eq_data, eq_valid, shadow)
         equalizer.push(out_data, out_valid)
         if trace is not None:
-            trace.append((cycle, inputs[cycle], in_valid, eq_data, eq_valid, config,
+            trace.append((cycle, inputs[cycle], in_valid, eq_data, eq_valid, shadow,
                           out_data, out_valid))
         used = angles[cycle - 4] if cycle >= 4 else (0, 0, 0)
         matrix = (np.eye(2) if config.identity else ideal_jones(used)) @ scenario.fiber.matrix(cycle)
@@ -235,10 +271,6 @@ FAST = 1e-3 / 2 * UNITS_PER_RADIAN
 ACCELERATION = FAST / RAMP_CYCLES
 
 
-def symbol_delay_for(block_delay, odd=False):
-    return 2 * (block_delay - PIPELINE) + (1 if odd else 0)
-
-
 def window_config(code):
     """Scale q with the cube of the window length, which keeps the same
     acceleration noise per microsecond as the default at WINDOW 16."""
@@ -256,41 +288,40 @@ def scenario_list(quick=False):
     third, third_end = move(1 << 20, ACCELERATION)
     second, second_end = move((1 << 19) + (1 << 18), ACCELERATION)
     for delay in (64, 1024):
-        symbols = symbol_delay_for(delay)
         tag = f"D{delay}"
         items.append(Scenario(f"rotation_s1_{tag}", length,
-                              Fiber(axis=S1, stokes_angle=rotation(1.0)), symbols))
+                              Fiber(axis=S1, stokes_angle=rotation(1.0)), delay))
         items.append(Scenario(f"rotation_generic_{tag}", length,
-                              Fiber(axis=GENERIC, stokes_angle=rotation(1.0)), symbols))
+                              Fiber(axis=GENERIC, stokes_angle=rotation(1.0)), delay))
         items.append(Scenario(f"step_0.5rad_{tag}", length,
                               Fiber(angles=lambda c: (20000, -15000, 30000),
                                     stokes_angle=lambda c: 0.5 if c >= 6000 else 0.0),
-                              symbols, event_cycle=6000))
+                              delay, event_cycle=6000))
         items.append(Scenario(f"angle3_start_{tag}", length,
                               Fiber(angles=lambda c: (0, 0, third(c))),
-                              symbols, event_cycle=third_end))
+                              delay, event_cycle=third_end))
         items.append(Scenario(f"angle2_cross_{tag}", length,
                               Fiber(angles=lambda c: (30000, second(c), -20000)),
-                              symbols, event_cycle=second_end))
+                              delay, event_cycle=second_end))
     items.append(Scenario("offset_start_D1024", length,
-                          Fiber(angles=lambda c: (60000, 40000, -50000)), symbol_delay_for(1024)))
+                          Fiber(angles=lambda c: (60000, 40000, -50000)), 1024))
     items.append(Scenario("odd_delay_slot1_D64", length, Fiber(axis=S1, stokes_angle=rotation(1.0)),
-                          symbol_delay_for(64, odd=True)))
+                          64, odd=1))
     items.append(Scenario("odd_delay_slot1_D1024", length,
                           Fiber(axis=S1, stokes_angle=rotation(1.0)),
-                          symbol_delay_for(1024, odd=True)))
+                          1024, odd=1))
     items.append(Scenario("missing_pairs_D64", length, Fiber(axis=S1, stokes_angle=rotation(1.0)),
-                          symbol_delay_for(64),
+                          64,
                           eq_gate=lambda c: not ((c // 8) % 3 == 1 or (c // 16) % 7 == 3)))
     for code, size in ((1, 32), (2, 64)):
         items.append(Scenario(f"window{size}_D64", length, Fiber(axis=S1, stokes_angle=rotation(1.0)),
-                              symbol_delay_for(64), config=window_config(code)))
+                              64, config=window_config(code)))
     items.append(Scenario("hold_release_D64", length, Fiber(axis=S1, stokes_angle=rotation(0.5)),
-                          symbol_delay_for(64), events={8000: {"hold": 1}, 8400: {"hold": 0}},
+                          64, events={8000: {"hold": 1}, 8400: {"hold": 0}},
                           event_cycle=8400))
     items.append(Scenario("clear_D64", length,
                           Fiber(angles=lambda c: (40000, 25000, -30000)),
-                          symbol_delay_for(64), events={8000: {"clear": 1}, 8004: {"clear": 0}},
+                          64, events={8000: {"clear": 1}, 8004: {"clear": 0}},
                           event_cycle=8004))
     return items
 

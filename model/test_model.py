@@ -56,7 +56,7 @@ expected = tuple(model.sat(model.rne(int(v), 7), 8) for z in direct for v in (z.
 check("three-multiplier product", model.rotate(model.unpack_sample(sample, 7), coefficients) == expected)
 
 # Check the rotator latency and the held output
-block = model.Block(4)
+block = model.Block()
 outputs = []
 for cycle in range(12):
     valid = 1 if cycle in (2, 3, 6) else 0
@@ -81,7 +81,7 @@ for axis in range(3):
     angle = 0.1
     scenario = scenarios.Scenario("scale", 4000, scenarios.Fiber(axis=tuple(direction),
                                                                  stokes_angle=lambda c: angle),
-                                  scenarios.symbol_delay_for(64), config=model.Config(track_enable=0))
+                                  64, config=model.Config(track_enable=0))
     scenarios.run(scenario)
     model.window_residual = original
     units = angle / 2 * scenarios.UNITS_PER_RADIAN
@@ -92,7 +92,7 @@ for axis in range(3):
 
 # Close the loop on a fixed fiber
 scenario = scenarios.Scenario("lock", 6000, scenarios.Fiber(angles=lambda c: (40000, 25000, -30000)),
-                              scenarios.symbol_delay_for(64))
+                              64)
 residual, angles = scenarios.run(scenario)
 floor = float(np.sqrt(np.mean(residual[-2000:] ** 2)))
 check("closed loop locks on a fixed fiber", floor < 30, f"floor {floor:.1f} mrad")

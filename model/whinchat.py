@@ -303,6 +303,7 @@ class Config:
 GAIN_LATENCY = 16
 CORRECTION_LAG = 4
 CLOSE_LATENCY = 6
+CODE_LEAD = 3
 
 
 @dataclass
@@ -315,7 +316,7 @@ class Window:
 
 
 class Block:
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=3):
         assert 3 <= lanes <= 5
         self.lanes = lanes
         self.memory = [(0, 0)] * 1024
@@ -336,6 +337,8 @@ class Block:
         length = WINDOW_LENGTHS[self.config.window_code]
         self.loop_delay_history = [loop_delay(self.config.delay, length)] * 8
         self.clear_history = [0] * 8
+        self.code_history = [self.config.window_code] * CODE_LEAD
+        self.status_tracking = 0
         self.gains = Gains()
         self.gains_previous = self.gains
         self.pending_gains = None
@@ -351,7 +354,10 @@ class Block:
         self.out_data = None
         self.out_valid = 0
         self.coefficient_cache = {}
+
+        # The reset restarts the recursion in the cycle before cycle 0
         self.trigger_gains(self.config, (P11_START, P12_START, P22_START))
+        self.pending_cycle -= 1
 
     # Gain recursion scheduling
 
@@ -371,7 +377,7 @@ class Block:
         return cached
 
     def status(self):
-        return ((self.last_count & 0xFF) << 8) | (self.config.track_enable << 1) | self.pairs_enabled
+        return ((self.last_count & 0xFF) << 8) | (self.status_tracking << 1) | self.pairs_enabled
 
     def angles(self):
         return tuple(self.angle)
@@ -430,12 +436,12 @@ class Block:
         self.angle_correction = next_angle_correction
         self.rate_correction = next_rate_correction
 
-        # Gain recursion
+        # Gain recursion, which takes q, r, D and N one cycle after the shadow copy
         self.gains_previous = self.gains
         closing = self.closes.get(t)
         if config.clear or not config.track_enable:
             self.gains = Gains()
-            self.trigger_gains(config, (P11_START, P12_START, P22_START))
+            self.trigger_gains(self.previous_config, (P11_START, P12_START, P22_START))
         else:
             if self.pending_cycle == t + 1:
                 self.gains = self.pending_gains
@@ -444,9 +450,13 @@ class Block:
             if closing is not None:
                 held = self.gains_previous
                 start = held.updated if closing[1] else held.predicted
-                self.trigger_gains(config, start)
+                self.trigger_gains(self.previous_config, start)
 
-        # Fill count and window control at the return pins
+        # Fill count and window control at the return pins, with the length
+        # code taken three cycles before a window's first pair
+        code_early = self.code_history.pop(0)
+        self.code_history.append(config.window_code)
+        length_early = WINDOW_LENGTHS[code_early]
         restart = (config.delay != self.previous_config.delay
                    or config.return_slot != self.previous_config.return_slot)
         if restart:
@@ -457,10 +467,10 @@ class Block:
         index = (t + 1 - delay) & 1023
         if self.window is None and index & 15 == 0:
             group_number = index >> 4
-            if filled and group_number % (length_now // 16) == 0:
+            if filled and group_number % (length_early // 16) == 0:
                 stored = self.group_memory[group_number]
                 group = tuple(group_angle(stored >> (16 * k)) for k in range(3))
-                self.window = Window(length_now, group, jones_coefficients(*group), [0, 0, 0])
+                self.window = Window(length_early, group, jones_coefficients(*group), [0, 0, 0])
                 self.pairs_enabled = 1
         window = self.window
         if window is not None:
@@ -481,8 +491,8 @@ class Block:
         coefficients = (IDENTITY_COEFFICIENTS if config.identity
                         else self.coefficients_of(self.angle_history[-5]))
         if in_valid:
-            samples = unpack_lanes(in_data, self.lanes, 28)
-            rotated = pack_lanes([rotate_word(sample, coefficients) for sample in samples], 32)
+            samples = unpack_lanes(in_data, self.lanes, 7)
+            rotated = pack_lanes([rotate_word(sample, coefficients) for sample in samples], 8)
             self.pipeline.append((1, rotated))
         else:
             self.pipeline.append((0, None))
@@ -504,6 +514,7 @@ class Block:
         if in_valid and self.lanes % 2:
             self.phase ^= 1
 
+        self.status_tracking = config.track_enable
         self.previous_config = config
         self.cycle = t + 1
         return outputs

@@ -210,6 +210,7 @@ module delay_line #(
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_2p_128x64 u_memory (
       .clk           (clk),
+      .test_enable   (scan_en),
       .write_enable  (write_bank[bank]),
       .write_address (write_row),
       .write_data    ({write_angle, write_symbol, write_symbol}),

@@ -121,18 +121,16 @@ module gain_recursion (
     end
   end
 
-  // Predict and form the innovation variance
+  // Predict and form the innovation variance, with r already at least 1.0
   logic [19:0] p11_next;
   logic [19:0] p12_next;
   logic [19:0] p22_next;
-  logic [19:0] noise_r_floor;
   logic [19:0] variance_next;
 
   assign p11_next = 20'(saturate_unsigned(64'(p11) + 64'(p12) + 64'(p12) + 64'(p22) + 64'(noise_q >> 2), 20));
   assign p12_next = 20'(saturate_unsigned(64'(p12) + 64'(p22) + 64'(noise_q >> 1), 20));
   assign p22_next = 20'(saturate_unsigned(64'(p22) + 64'(noise_q), 20));
-  assign noise_r_floor = (noise_r < ONE) ? ONE : noise_r;
-  assign variance_next = 20'(saturate_unsigned(64'(p11_next) + 64'(noise_r_floor), 20));
+  assign variance_next = 20'(saturate_unsigned(64'(p11_next) + 64'(noise_r), 20));
 
   always_ff @(posedge work_clk) begin
     if (restart | start) begin

@@ -4,6 +4,7 @@ module jones_convert #(
   parameter int LANES = 3
 ) (
   input  logic                  clk,
+  input  logic                  rst,
   input  logic                  scan_en,
   input  logic [65:0]           angle,
   input  logic                  cfg_identity,
@@ -171,6 +172,18 @@ module jones_convert #(
   assign c_re = saturate_10(-11'(b_re));
   assign d_im = saturate_10(-11'(a_im));
 
+  // Hold the identity until the reset angles have reached this stage
+  // The stages above have no reset, so after a short reset pulse they still
+  // carry the old matrix. The identity is the matrix of the reset angles.
+  logic [3:0] flush;
+  logic       flushing;
+
+  always_ff @(posedge j3_sum_clk) begin
+    flush <= {flush[2:0], rst};
+  end
+
+  assign flushing = rst | (|flush);
+
   // Form the coefficient sums, or the identity under bypass
   logic coef_sum_clk;
   logic [127:0] coef_sum;
@@ -183,7 +196,7 @@ module jones_convert #(
   );
 
   always_ff @(posedge coef_sum_clk) begin
-    if (cfg_identity) begin
+    if (cfg_identity | flushing) begin
       coef_sum <= {UNIT, 32'd0, 32'd0, UNIT};
     end else begin
       coef_sum[31:0] <= coefficient(a_re, a_im);

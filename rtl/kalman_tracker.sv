@@ -345,6 +345,20 @@ module kalman_tracker (
 
   assign angle = {angle_state[2], angle_state[1], angle_state[0]};
 
+  // Register the recursion's configuration
+  // This takes the shadow copy's wires off the predict step's timing path.
+  logic [19:0] recursion_q;
+  logic [19:0] recursion_r;
+  logic [10:0] recursion_length;
+  logic [1:0]  recursion_code;
+
+  always_ff @(posedge free_clk) begin
+    recursion_q <= cfg_q;
+    recursion_r <= cfg_r < 20'd65536 ? 20'd65536 : cfg_r;
+    recursion_length <= path_length;
+    recursion_code <= cfg_window_code;
+  end
+
   // Run the gain recursion once per window
   gain_recursion u_gains (
     .clk           (clk),
@@ -352,10 +366,10 @@ module kalman_tracker (
     .start         (win_close),
     .counted       (win_count != 7'd0),
     .restart       (restart),
-    .noise_q       (cfg_q),
-    .noise_r       (cfg_r),
-    .path_length   (path_length),
-    .length_code   (cfg_window_code),
+    .noise_q       (recursion_q),
+    .noise_r       (recursion_r),
+    .path_length   (recursion_length),
+    .length_code   (recursion_code),
     .gain_k2       (gain_k2),
     .gain_ka       (gain_ka),
     .gains_pending (gains_pending)

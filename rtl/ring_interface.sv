@@ -30,8 +30,8 @@ module ring_interface (
   localparam logic [2:0] STATUS = 3'd4;
 
   // Reset values
-  localparam logic [19:0] Q_RESET      = 20'h00010;
-  localparam logic [19:0] R_RESET      = 20'h10000;
+  localparam logic [19:0] Q_RESET      = 20'h00001;
+  localparam logic [19:0] R_RESET      = 20'h40000;
   localparam logic [2:0]  WINDOW_RESET = 3'b100;
   localparam logic [11:0] DELAY_RESET  = 12'd64;
   localparam logic [2:0]  BYPASS_RESET = 3'b000;

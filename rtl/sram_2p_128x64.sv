@@ -2,6 +2,7 @@
 
 module sram_2p_128x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        write_enable,
   input  logic [6:0]  write_address,
   input  logic [63:0] write_data,
@@ -13,15 +14,13 @@ module sram_2p_128x64 (
 
   logic macro_clk;
 
-  // Gate the macro clock with a strong cell, because its clock pin is 25 fF.
-  // The test enable stays low: the macro is not on a scan chain, and an
-  // access during shift changes nothing that the chains observe.
+  // Gate the macro clock with a strong cell, because its clock pin is 25 fF
   clock_gate #(
     .DRIVE (8)
   ) u_clock_gate (
     .clk         (clk),
     .enable      (write_enable | read_enable),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .gated_clk   (macro_clk)
   );
 

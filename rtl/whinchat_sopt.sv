@@ -29,8 +29,9 @@ module whinchat_sopt #(
   localparam int CORRELATOR = 2;
   localparam int TRACKER    = 3;
   localparam int RING       = 4;
+  localparam int CONVERT    = 5;
 
-  logic [4:0]            core_rst;
+  logic [5:0]            core_rst;
   logic                  core_port_open;
   logic [0:0]            ring_rst;
   logic                  ring_port_open;
@@ -69,7 +70,7 @@ module whinchat_sopt #(
 
   // Resets and port gates
   reset_control #(
-    .COPIES (5)
+    .COPIES (6)
   ) u_core_reset (
     .clk         (core_clk),
     .reset_n_pin (core_rst_n),
@@ -116,6 +117,7 @@ module whinchat_sopt #(
     .LANES (LANES)
   ) u_jones_convert (
     .clk          (core_clk),
+    .rst          (core_rst[CONVERT]),
     .scan_en      (scan_en),
     .angle        (angle),
     .cfg_identity (cfg_identity),

@@ -2,7 +2,7 @@
 
 module tb_whinchat;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int IN_BITS = 28 * LANES;
   localparam int OUT_BITS = 32 * LANES;
   localparam int MAX_CYCLES = 20000;
@@ -17,6 +17,13 @@ module tb_whinchat;
   localparam int RING_OPEN_CYCLES = 5;
   localparam int RING_FORWARD_CYCLES = 2;
   localparam int SHADOW_WAIT_RING_CYCLES = 40;
+
+  // The core copy of the registers is reset with the core and reloaded by a
+  // handshake that runs every 16 core cycles from the ring's release. The
+  // bench releases core reset on a fixed phase of that round, so the copy
+  // takes the set's registers in a fixed cycle of the set, which the model
+  // applies (SHADOW_LOAD_CYCLE in model/scenarios.py).
+  localparam int SHADOW_ROUND_CYCLES = 16;
 
   // Loop latency of the plan, and the specification's ceiling
   localparam int PLAN_LOOP_LATENCY = 21;
@@ -95,7 +102,9 @@ module tb_whinchat;
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
-  // Equalizer in the loop, or returns of the bench's own
+  // Equalizer in the loop, or returns of the bench's own. It restarts with
+  // the core, whose symbol phase restarts at reset.
+  logic        in_reset = 1'b1;
   int          equalizer_delay = 59;
   logic        equalizer_odd = 1'b0;
   logic [63:0] loop_eq_data;
@@ -106,6 +115,7 @@ module tb_whinchat;
 
   tb_equalizer #(.LANES(LANES)) equalizer (
     .clk          (core_clk),
+    .restart      (in_reset),
     .out_data     (out_data),
     .out_valid    (out_valid),
     .delay_cycles (equalizer_delay),
@@ -114,8 +124,11 @@ module tb_whinchat;
     .eq_valid     (loop_eq_valid)
   );
 
+  // Returns that the set marks as missing are dropped
+  logic returns_allowed = 1'b1;
+
   assign eq_data = own_returns ? own_eq_data : loop_eq_data;
-  assign eq_valid = own_returns ? own_eq_valid : loop_eq_valid;
+  assign eq_valid = own_returns ? own_eq_valid : loop_eq_valid & returns_allowed;
 
   // Results
   string test_name = "workload";
@@ -159,8 +172,8 @@ module tb_whinchat;
 
   // Vector sets
   logic [31:0]  set_config [0:15];
-  logic [115:0] set_in [0:MAX_CYCLES-1];
-  logic [131:0] set_out [0:MAX_CYCLES-1];
+  logic [IN_BITS+3:0]  set_in [0:MAX_CYCLES-1];
+  logic [OUT_BITS+3:0] set_out [0:MAX_CYCLES-1];
   logic [67:0]  set_eq [0:MAX_CYCLES-1];
   int           set_cycles = 0;
   logic         set_has_eq = 1'b0;
@@ -198,7 +211,8 @@ module tb_whinchat;
     $readmemh({base, "_out.hex"}, set_out, 0, set_cycles - 1);
     $readmemh({base, "_eq.hex"}, set_eq, 0, set_cycles - 1);
     set_has_eq = set_eq[0][67:65] == 3'b000;
-    if (set_in[set_cycles - 1][115:113] != 3'b000 || set_out[set_cycles - 1][131:129] != 3'b000) begin
+    if (set_in[set_cycles - 1][IN_BITS+3:IN_BITS+1] != 3'b000
+        || set_out[set_cycles - 1][OUT_BITS+3:OUT_BITS+2] != 2'b00) begin
       fail($sformatf("vector set %s: input or expected file shorter than %0d cycles", name, set_cycles));
       finish_run();
     end
@@ -212,7 +226,8 @@ module tb_whinchat;
     config_bypass = {set_config[9][0], set_config[8][0], set_config[7][0]};
     $display("set %s: %0d cycles, D %0d, slot %0d, window code %0d, tracking %0d, bypass %03b, equalizer %0d cycles%s%s",
              name, set_cycles, config_delay, config_slot, config_window, config_track, config_bypass,
-             set_config[10], set_config[11][0] ? " odd" : "", set_has_eq ? ", returns compared" : "");
+             set_config[10], set_config[11][0] ? string'(" odd") : string'(""),
+             set_has_eq ? string'(", returns compared") : string'(""));
   endtask
 
   // Ring frames
@@ -354,10 +369,10 @@ module tb_whinchat;
   logic   wrapping = 1'b0;
   logic   checking_ports = 1'b0;
   logic   expect_double = 1'b0;
-  logic   in_reset = 1'b1;
   int     open_cycles = 0;
   logic [IN_BITS:0] input_history [0:7];
   logic [OUT_BITS-1:0] last_valid_out = '0;
+  logic   out_phase = 1'b0;
 
   // Residual at the pins: squared distance of the on-time components from
   // their decisions, averaged over blocks of 1024 cycles
@@ -453,15 +468,23 @@ module tb_whinchat;
 
     // Residual of the on-time lanes
     if (out_valid === 1'b1 && !in_reset) begin
-      for (int lane = 0; lane < LANES; lane += 2)
-        for (int part = 0; part < 4; part++)
-          residual_sum += decision_error(out_data[32*lane + 8*part +: 8]);
-      residual_count += 4 * ((LANES + 1) / 2);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if ((LANES * int'(out_phase) + lane) % 2 == 0) begin
+          for (int part = 0; part < 4; part++)
+            residual_sum += decision_error(out_data[32*lane + 8*part +: 8]);
+          residual_count += 4;
+        end
+      end
+      if (LANES % 2 == 1)
+        out_phase <= ~out_phase;
     end
+    if (in_reset)
+      out_phase <= 1'b0;
 
     if (streaming) begin
       if (line < set_cycles) begin
         {in_valid, in_data} <= set_in[line][IN_BITS:0];
+        returns_allowed <= !set_has_eq || set_eq[line][64];
         line <= line + 1;
       end else if (wrapping) begin
         {in_valid, in_data} <= set_in[0][IN_BITS:0];
@@ -503,6 +526,7 @@ module tb_whinchat;
   task automatic core_reset_enter();
     int closed;
     @(negedge core_clk);
+    #(period_ns / 4.0);
     core_rst_n <= 1'b0;
     repeat (CORE_CLOSE_CYCLES) @(posedge core_clk);
     streaming <= 1'b0;
@@ -521,6 +545,8 @@ module tb_whinchat;
   // Release core reset and start the set in the first accepted cycle
   task automatic core_reset_release_and_stream();
     @(negedge core_clk);
+    while (core_cycle % SHADOW_ROUND_CYCLES != 0)
+      @(negedge core_clk);
     core_rst_n <= 1'b1;
     for (int cycle = 1; cycle < CORE_OPEN_CYCLES; cycle++) begin
       @(negedge core_clk);
@@ -533,7 +559,7 @@ module tb_whinchat;
     in_data <= {LANES{7'h3F, 7'h41, 7'h3F, 7'h41}};
     @(posedge core_clk);
     in_reset <= 1'b0;
-    line <= 0;
+    line = 0;
     streaming <= 1'b1;
     comparing <= 1'b1;
     checking_ports <= 1'b1;
@@ -570,7 +596,9 @@ module tb_whinchat;
     residual_blocks = 0;
   endtask
 
-  // Judge the residual of the last block
+  // Judge the residual of the last block against the mean squared limit
+  real residual_limit = 64.0;
+
   task automatic check_settled(input real limit);
     real last;
     if (residual_blocks < 2) begin
@@ -616,8 +644,15 @@ module tb_whinchat;
     write_configuration();
     own_returns = 1'b1;
     for (int place = 0; place < 16; place++) begin
-      if (core_rst_n)
+      // Pulse the reset for 1 to 4 cycles under traffic, after a correction
+      if (place == 0) begin
         core_reset_enter();
+      end else begin
+        @(negedge core_clk);
+        core_rst_n <= 1'b0;
+        repeat (1 + place % 4) @(negedge core_clk);
+        in_reset <= 1'b1;
+      end
       @(negedge core_clk);
       core_rst_n <= 1'b1;
       in_valid <= 1'b0;
@@ -640,7 +675,16 @@ module tb_whinchat;
       @(negedge core_clk);
       if (out_valid !== 1'b1 || out_data !== doubled({LANES{7'h05, 7'h7A, 7'h0C, 7'h33}}))
         fail($sformatf("first accepted sample gave out_valid %b out_data %h", out_valid, out_data));
-      repeat (200 + place) @(negedge core_clk);
+
+      // No window closes for long after reset, so the next outputs are doubled too
+      for (int cycle = 0; cycle < 16; cycle++) begin
+        @(negedge core_clk);
+        if (out_data !== doubled({LANES{7'd0, 7'd48, 7'd0, 7'd48}})) begin
+          fail($sformatf("output %0d after core reset is %h, not twice the input", cycle + 1, out_data));
+          break;
+        end
+      end
+      repeat (184 + place) @(negedge core_clk);
 
       // Return X = 127 alone, at right angles on the sphere to the sample
       settled = out_data;
@@ -730,6 +774,7 @@ module tb_whinchat;
   // output frame closes in time and stays closed until release
   task automatic ring_reset_pulse(input int cycles);
     @(negedge ring_clk);
+    #(RING_PERIOD_NS / 8.0);
     ring_rst_n <= 1'b0;
     repeat (RING_CLOSE_CYCLES) @(posedge ring_clk);
     ring_quiet <= 1'b1;
@@ -797,6 +842,24 @@ module tb_whinchat;
     ring_read_check(REG_DELAY, delay_value(config_delay, config_slot));
   endtask
 
+  // STATUS once traffic has stopped: the windows go on closing without
+  // pairs, and tracking and pairs stay enabled. Then a NOISE pattern is
+  // written, read back and restored.
+  task automatic status_and_noise();
+    if (streaming)
+      stop_stream();
+    repeat (200) @(negedge core_clk);
+    $display("ring: STATUS and NOISE read back");
+    ring_read_check(REG_STATUS, 40'h0003);
+    ring_write(REG_NOISE, 40'h5A_A5C3_3C96);
+    ring_read_check(REG_NOISE, 40'h5A_A5C3_3C96);
+    ring_write(REG_NOISE, 40'hA5_5A3C_C369);
+    ring_read_check(REG_NOISE, 40'hA5_5A3C_C369);
+    ring_read_check(REG_STATUS, 40'h0003);
+    ring_write(REG_NOISE, noise_value());
+    ring_read_check(REG_NOISE, noise_value());
+  endtask
+
   // Register writes in mid-traffic, checked by their visible effect
   task automatic register_sequence();
     logic [OUT_BITS-1:0] held;
@@ -858,8 +921,9 @@ module tb_whinchat;
     check_settled(residual_limit);
     ring_write(REG_WINDOW, window_value(config_window, config_track));
 
-    $display("registers: DELAY 1024");
-    ring_write(REG_DELAY, delay_value(config_delay, config_slot));
+    // Write D above its range, which is taken as 1,024
+    $display("registers: DELAY 2047, taken as 1024");
+    ring_write(REG_DELAY, delay_value(11'd2047, config_slot));
     equalizer_delay = set_config[10];
     residual_blocks = 0;
     run_cycles(6144);
@@ -868,8 +932,51 @@ module tb_whinchat;
     wrapping <= 1'b0;
   endtask
 
+  // Hold over the step of the step set, then release: the held loop keeps
+  // its angles and rates while the residual stands, and settles again after
+  // the release. The stretch is checked by its residual, then the set is
+  // compared exactly again after a core reset.
+  task automatic hold_over_step();
+    real held;
+    start_set("step");
+    run_cycles(2048);
+    $display("step: BYPASS hold from line %0d", line);
+    @(posedge core_clk);
+    comparing <= 1'b0;
+    ring_write(REG_BYPASS, 40'b010);
+    residual_blocks = 0;
+    run_cycles(2048);
+    held = residual_block[(residual_blocks - 1) % 64];
+    $display("step: residual under hold %0.2f", held);
+    if (held < residual_limit)
+      fail($sformatf("residual %0.2f under hold after the step, expected above %0.2f", held, residual_limit));
+    ring_write(REG_BYPASS, 40'b000);
+    $display("step: release at line %0d", line);
+    residual_blocks = 0;
+    run_cycles(set_cycles - line - 16);
+    check_settled(residual_limit);
+    start_set("step");
+    run_to_end();
+  endtask
+
+  // Port gates switch only on clock edges
+  realtime core_edge_time = 0.0;
+  realtime ring_edge_time = 0.0;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+  always @(posedge ring_clk) ring_edge_time = $realtime;
+
+  always @(out_valid) begin
+    if ($realtime > 0.0 && $realtime != core_edge_time)
+      fail("out_valid changed between core clock edges");
+  end
+
+  always @(ring_out_frame) begin
+    if ($realtime > 0.0 && $realtime != ring_edge_time)
+      fail("ring_out_frame changed between ring clock edges");
+  end
+
   // Runs
-  real residual_limit = 64.0;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -902,6 +1009,7 @@ module tb_whinchat;
           run_to_end();
           ring_sequence();
         join
+        status_and_noise();
       end
       "registers": begin
         start_set("delay_1024");
@@ -916,6 +1024,7 @@ module tb_whinchat;
         run_to_end();
         check_residual_falls(1.5);
         check_settled(residual_limit);
+        hold_over_step();
       end
       "long_delay": begin
         start_set("delay_1024");
@@ -940,6 +1049,9 @@ module tb_whinchat;
         run_to_end();
         check_settled(residual_limit);
         start_set("window_64");
+        run_to_end();
+        check_settled(residual_limit);
+        start_set("missing_pairs");
         run_to_end();
         check_settled(residual_limit);
       end

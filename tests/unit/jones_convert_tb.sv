@@ -25,6 +25,7 @@ module jones_convert_tb;
     .LANES(LANES)
   ) dut (
     .clk         (clk),
+    .rst         (1'b0),
     .scan_en     (1'b0),
     .angle       (angle),
     .cfg_identity(cfg_identity),

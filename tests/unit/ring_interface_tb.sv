@@ -13,7 +13,7 @@ module ring_interface_tb;
   // Copy bound from a register change: 6 ring and 4 core cycles
   localparam longint SHADOW_BOUND = 6 * RING_PERIOD + 4 * CORE_PERIOD;
 
-  localparam logic [57:0] CONFIG_RESET = {3'b000, 12'd64, 3'b100, 20'h10000, 20'h00010};
+  localparam logic [57:0] CONFIG_RESET = {3'b000, 12'd64, 3'b100, 20'h40000, 20'h00001};
 
   logic        ring_clk = 1'b0;
   logic        clk = 1'b0;
@@ -102,7 +102,7 @@ module ring_interface_tb;
   end
 
   // Expected registers
-  logic [39:0] model_noise = {20'h10000, 20'h00010};
+  logic [39:0] model_noise = {20'h40000, 20'h00001};
   logic [2:0]  model_window = 3'b100;
   logic [11:0] model_delay = 12'd64;
   logic [2:0]  model_bypass = 3'b000;
@@ -132,7 +132,7 @@ module ring_interface_tb;
   endfunction
 
   task automatic model_reset();
-    model_noise = {20'h10000, 20'h00010};
+    model_noise = {20'h40000, 20'h00001};
     model_window = 3'b100;
     model_delay = 12'd64;
     model_bypass = 3'b000;
