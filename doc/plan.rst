@@ -404,3 +404,90 @@ Signal                              From → to    Meaning
 ``cfg_*``                           ring interface → units   the core's shadow copy of the registers
 ``status[15:0]``                    units → ring interface   STATUS
 ==================================  ===========  ===============================
+
+Modes and test
+--------------
+
+The block has two modes. In ``func`` both clocks run at their rates
+(``core_clk`` 1.0 ns, ``ring_clk`` 4.0 ns) with ``scan_en`` and
+``test_mode`` low. In ``shift`` both clocks run at 10 ns with ``scan_en``
+and ``test_mode`` high. Each mode has its own constraints file, which holds
+the two test inputs by case analysis.
+
+Every flop is a scan flop except the four flops of the two reset
+synchronizers. The scan flop of the kit has no asynchronous reset, which is
+why the core resets synchronously. Eight chains are stitched by location
+after global placement: seven on ``core_clk`` and one (chain 7) on
+``ring_clk``, so no chain changes clock, and none ends on a synchronizer's
+first stage. The kit's scan flop has only an inverting output, so a chain
+inverts at each flop. ``scan_out`` is ``scan_en`` AND the chain's tail, so
+it stays low in ``func``. ``scan_en`` opens every clock gate through its
+test enable, and ``test_mode`` makes each reset synchronizer pass its pin.
+
+Floorplan
+---------
+
+The outline comes from the scan netlist at a starting utilization of 54%
+and a width-to-height ratio of 1.2, and is fixed at RTL freeze. With the
+synthesized cell area counted at the scan flops' size (8,159 um2) and the
+four macros (1,124 um2), the core is 9,283 / 0.54 = 17,190 um2, which gives
+a core of 143.5 x 119.6 um and, with a margin of four rows, a die of
+145.7 x 121.8 um (17,741 um2). These figures come from the floorplan stage
+on the RTL of commit ``f0290a6``.
+
+Each unit gets a region sized from its own cell area at 54%:
+
+==================  =====================  ====================================
+Region              Contents               Place
+==================  =====================  ====================================
+SRAM row            four macros            north edge, from the west corner
+stokes_correlator   12,540 cells           north-east, beside ``eq_*`` and the SRAM channels
+jones_convert       6,579 cells            centre, west
+kalman_tracker      26,553 cells           centre, east, under the correlator
+lane0 to lane2      about 3,030 cells each horizontal bands in the south, lane 0 at the top
+ring_interface      832 cells              south-east corner, beside the ring pins
+==================  =====================  ====================================
+
+The macros' pins are all on one edge. The macros stand in pairs that face
+each other (MY then R0), so each pair shares one pin channel of 6 um, and
+the whole row with its channels is kept free of standard cells. The second
+pair starts a whole multiple of 10.8 um from the first, which is the common
+pitch of the M5 tracks and the core's M5 straps, because other offsets left
+the router unable to reach the pins of one macro. The row stays clear of
+the path from the south-west corner to the far corner.
+
+The ``in_*`` pins spread over the west edge at the height of their lanes,
+the ``out_*`` pins over the east edge at the same heights, and ``eq_*`` take
+the upper third of the east edge. ``core_clk`` and ``core_rst_n`` enter at
+the south-west corner, the ring pins at the south-east, and the scan and
+test pins between them. The regions hold their units through global
+placement and are then removed, so that the tree's and repair's buffers can
+be legalized near their loads. The placement stage reports each region's
+density.
+
+Clock tree
+----------
+
+The ``core_clk`` tree starts at the south-west pin. Every register sits
+behind one clock gate (a free-running group behind a gate whose enable is
+tied high), so every leaf is at the same gate depth. Each SRAM clock pin
+has a gate of its own in the SRAM wrapper. The tree is built with the clock
+wire's RC set to M5. Before the tree is built, each gate becomes a strong
+SLVT gate (ICGx4, or ICGx8DC at the SRAMs), and a gate whose registers
+spread over more than 30 um is copied once for each strip of them, so that
+no gate drives a branch across the block.
+
+The insertion delay budget is 350 ps and the skew 80 ps (design target 300
+and 60 ps). The project's clock report measures them from the ``core_clk``
+pin to every flop and SRAM clock pin at the slow and fast corners, right
+after the tree and on the final layout. ``ring_clk`` has a small tree of its
+own near the south edge.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
+10.8 um, and an M8 and M9 mesh at 16.2 um with the block's supply pins on
+M9. Each SRAM's M4 supply bars are crossed by M5 straps at 2.16 um in a
+macro grid. Signals route on M2 to M7. The vias above M6 have a wider cut
+pitch than the tool's default, whose arrays break the via spacing rules.
