@@ -52,6 +52,11 @@ def check():
     assert TAN[QUARTER] == LIMIT and TAN[3 * QUARTER] == LIMIT
     assert TAN[128] == 1024 and TAN[896] == -1024
 
+    # Keep the conversion's 10-bit saturation out of reach: each J3 sum is at
+    # most (|sin| + |cos|) times 1024, and is then rounded by 12 bits
+    largest = max(abs(SIN[n]) + abs(COS[n]) for n in range(SIZE))
+    assert (largest * 1024 + 2048) >> 12 <= 511, largest
+
     # Quarter-wave fold must rebuild the full sine
     for n in range(SIZE):
         folded = n % 512
@@ -66,16 +71,23 @@ def sized_literal(width, value):
     return f"{sign}{width}'sd{abs(value)}"
 
 
-def case_function(name, result_width, index_width, table):
-    lines = [
+def table_function(name, result_width, index_width, table):
+    # Pad to the whole index range so that an index past the table reads 0, not X
+    constant = name.upper()
+    table = table + [0] * ((1 << index_width) - len(table))
+    lines = [f"localparam logic signed [{result_width - 1}:0] {constant} [0:{len(table) - 1}] = '{{"]
+    row = 8
+    for start in range(0, len(table), row):
+        values = ", ".join(sized_literal(result_width, value) for value in table[start:start + row])
+        last = start + row >= len(table)
+        lines.append(f"  {values}" + ("" if last else ","))
+    lines.append("};")
+    lines.append("")
+    lines.append(
         f"function automatic logic signed [{result_width - 1}:0] {name}"
-        f"(input logic [{index_width - 1}:0] index);",
-        "  case (index)",
-    ]
-    for n, value in enumerate(table):
-        lines.append(f"    {index_width}'d{n}: {name} = {sized_literal(result_width, value)};")
-    lines.append(f"    default: {name} = {result_width}'sd0;")
-    lines.append("  endcase")
+        f"(input logic [{index_width - 1}:0] index);"
+    )
+    lines.append(f"  return {constant}[index];")
     lines.append("endfunction")
     return lines
 
@@ -86,11 +98,11 @@ def write_include(path, command):
         "// Include inside a module body, once for each module that uses the functions.",
         "",
     ]
-    lines += case_function("sine_quarter", 12, 9, SIN_QUARTER)
+    lines += table_function("sine_quarter", 12, 9, SIN_QUARTER)
     lines.append("")
-    lines += case_function("secant", 14, 10, SEC)
+    lines += table_function("secant", 14, 10, SEC)
     lines.append("")
-    lines += case_function("tangent", 14, 10, TAN)
+    lines += table_function("tangent", 14, 10, TAN)
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

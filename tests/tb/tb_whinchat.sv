@@ -523,12 +523,11 @@ module tb_whinchat;
   endtask
 
   // Core reset in mid-traffic with the port checks of its entry
-  task automatic core_reset_enter();
-    int closed;
+  task automatic core_reset_enter(input int close_cycles = CORE_CLOSE_CYCLES);
     @(negedge core_clk);
     #(period_ns / 4.0);
     core_rst_n <= 1'b0;
-    repeat (CORE_CLOSE_CYCLES) @(posedge core_clk);
+    repeat (close_cycles) @(posedge core_clk);
     streaming <= 1'b0;
     comparing <= 1'b0;
     checking_ports <= 1'b0;
@@ -537,18 +536,20 @@ module tb_whinchat;
     // Keep offering samples; none may be taken
     @(negedge core_clk);
     if (out_valid !== 1'b0)
-      fail($sformatf("out_valid high %0d cycles after core_rst_n fell", CORE_CLOSE_CYCLES));
+      fail($sformatf("out_valid high %0d cycles after core_rst_n fell", close_cycles));
     in_valid <= 1'b1;
     in_data <= {LANES{7'h15, 7'h2A, 7'h15, 7'h2A}};
   endtask
 
   // Release core reset and start the set in the first accepted cycle
-  task automatic core_reset_release_and_stream();
+  // A shorter opening releases the pin later by the difference, so that the
+  // set still starts on the same phase of the shadow round.
+  task automatic core_reset_release_and_stream(input int open_cycles = CORE_OPEN_CYCLES);
     @(negedge core_clk);
-    while (core_cycle % SHADOW_ROUND_CYCLES != 0)
+    while ((core_cycle + open_cycles - CORE_OPEN_CYCLES) % SHADOW_ROUND_CYCLES != 0)
       @(negedge core_clk);
     core_rst_n <= 1'b1;
-    for (int cycle = 1; cycle < CORE_OPEN_CYCLES; cycle++) begin
+    for (int cycle = 1; cycle < open_cycles; cycle++) begin
       @(negedge core_clk);
       if (out_valid !== 1'b0)
         fail("out_valid high during core reset");
@@ -583,10 +584,15 @@ module tb_whinchat;
   endtask
 
   // Load a set, write its registers with the core in reset, and stream it
-  task automatic start_set(input string name);
+  // A window code of 0 to 3 replaces the set's own in the registers.
+  task automatic start_set(input string name, input int window_code = -1);
     if (streaming)
       stop_stream();
     load_set(name);
+    if (window_code >= 0) begin
+      config_window = 2'(window_code);
+      $display("set %s: WINDOW code %0d written in place of the set's", name, window_code);
+    end
     if (core_rst_n)
       core_reset_enter();
     equalizer_delay = set_config[10];
@@ -625,6 +631,72 @@ module tb_whinchat;
       fail($sformatf("residual did not fall by %0.1f times", ratio));
   endtask
 
+  // Constant input X = 48, Y = 48 on every lane
+  localparam logic [IN_BITS-1:0] LATENCY_SAMPLE = {LANES{7'd0, 7'd48, 7'd0, 7'd48}};
+
+  // Output held low from the close of the port to the first accepted sample
+  logic expect_quiet = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (expect_quiet && out_valid !== 1'b0)
+      fail("out_valid high between the close of core reset and the first accepted sample");
+  end
+
+  // Restart the core under a constant input: the pin low for the given
+  // number of cycles, or the full entry for 0, then the first samples of the release
+  task automatic latency_restart(input int reset_cycles, input logic [IN_BITS-1:0] sample);
+    if (reset_cycles == 0) begin
+      core_reset_enter();
+      expect_quiet <= 1'b1;
+    end else begin
+      // Offer other samples from the fall of the pin, which must never be valid at the output
+      @(negedge core_clk);
+      core_rst_n <= 1'b0;
+      in_reset <= 1'b1;
+      in_data <= {LANES{7'h11, 7'h6C, 7'h27, 7'h52}};
+      fork
+        begin
+          repeat (CORE_CLOSE_CYCLES) @(negedge core_clk);
+          expect_quiet <= 1'b1;
+        end
+      join_none
+      repeat (reset_cycles - 1) @(negedge core_clk);
+    end
+    @(negedge core_clk);
+    core_rst_n <= 1'b1;
+    in_valid <= 1'b0;
+    repeat (CORE_OPEN_CYCLES - 1) @(negedge core_clk);
+
+    // Offer a sample in the last cycle in reset and another in the first
+    // accepted cycle; the angles are zero, so the taken one comes out doubled
+    in_valid <= 1'b1;
+    in_data <= {LANES{7'h3F, 7'h41, 7'h3F, 7'h41}};
+    @(negedge core_clk);
+    in_reset <= 1'b0;
+    in_data <= {LANES{7'h05, 7'h7A, 7'h0C, 7'h33}};
+    @(negedge core_clk);
+
+    in_data <= sample;
+    repeat (ROTATOR_LATENCY - 2) @(negedge core_clk);
+    if (out_valid !== 1'b0)
+      fail("a sample offered in the last cycle of core reset was taken");
+    expect_quiet <= 1'b0;
+    @(negedge core_clk);
+    if (out_valid !== 1'b1 || out_data !== doubled({LANES{7'h05, 7'h7A, 7'h0C, 7'h33}}))
+      fail($sformatf("first accepted sample gave out_valid %b out_data %h", out_valid, out_data));
+
+    // No window closes for long after reset, so the next outputs are doubled too
+    for (int cycle = 0; cycle < 16; cycle++) begin
+      @(negedge core_clk);
+      if (out_data !== doubled(sample)) begin
+        fail($sformatf("output %0d after core reset is %h, not twice the input", cycle + 1, out_data));
+        break;
+      end
+    end
+  endtask
+
+  int window_first_place = -1;
+
   // Loop latency: a single counted pair in a stretch of windows, at each of
   // 16 places in turn, with a constant input, so that the first changed
   // output marks the correction
@@ -645,45 +717,7 @@ module tb_whinchat;
     own_returns = 1'b1;
     for (int place = 0; place < 16; place++) begin
       // Pulse the reset for 1 to 4 cycles under traffic, after a correction
-      if (place == 0) begin
-        core_reset_enter();
-      end else begin
-        @(negedge core_clk);
-        core_rst_n <= 1'b0;
-        repeat (1 + place % 4) @(negedge core_clk);
-        in_reset <= 1'b1;
-      end
-      @(negedge core_clk);
-      core_rst_n <= 1'b1;
-      in_valid <= 1'b0;
-      repeat (CORE_OPEN_CYCLES - 1) @(negedge core_clk);
-
-      // Offer a sample in the last cycle in reset and another in the first
-      // accepted cycle; the angles are zero, so the taken one comes out doubled
-      in_valid <= 1'b1;
-      in_data <= {LANES{7'h3F, 7'h41, 7'h3F, 7'h41}};
-      @(negedge core_clk);
-      in_reset <= 1'b0;
-      in_data <= {LANES{7'h05, 7'h7A, 7'h0C, 7'h33}};
-      @(negedge core_clk);
-
-      // Constant input X = 48, Y = 48 on every lane
-      in_data <= {LANES{7'd0, 7'd48, 7'd0, 7'd48}};
-      repeat (ROTATOR_LATENCY - 2) @(negedge core_clk);
-      if (out_valid !== 1'b0)
-        fail("a sample offered in the last cycle of core reset was taken");
-      @(negedge core_clk);
-      if (out_valid !== 1'b1 || out_data !== doubled({LANES{7'h05, 7'h7A, 7'h0C, 7'h33}}))
-        fail($sformatf("first accepted sample gave out_valid %b out_data %h", out_valid, out_data));
-
-      // No window closes for long after reset, so the next outputs are doubled too
-      for (int cycle = 0; cycle < 16; cycle++) begin
-        @(negedge core_clk);
-        if (out_data !== doubled({LANES{7'd0, 7'd48, 7'd0, 7'd48}})) begin
-          fail($sformatf("output %0d after core reset is %h, not twice the input", cycle + 1, out_data));
-          break;
-        end
-      end
+      latency_restart(place == 0 ? 0 : 1 + place % 4, LATENCY_SAMPLE);
       repeat (184 + place) @(negedge core_clk);
 
       // Return X = 127 alone, at right angles on the sphere to the sample
@@ -722,12 +756,103 @@ module tb_whinchat;
       if (found != 1)
         fail($sformatf("no window of 16 pairs: delay %0d seen %0d times", shortest + offset, found));
     end
+    foreach (delays[place])
+      if (delays[place] == shortest + 15)
+        window_first_place = place;
     if (shortest < 1000)
       $display("FIGURE loop_latency_cycles %0d", shortest);
     if (shortest != PLAN_LOOP_LATENCY)
       fail($sformatf("loop latency %0d cycles, the plan gives %0d", shortest, PLAN_LOOP_LATENCY));
     if (shortest > SPEC_LOOP_LATENCY)
       fail($sformatf("loop latency %0d cycles exceeds %0d", shortest, SPEC_LOOP_LATENCY));
+  endtask
+
+  // Window sums at their limits. A whole window of pairs at right angles on
+  // the sphere to a full-scale input drives E3 far past 20 bits, so two
+  // return levels beyond the limit must give the same corrected outputs,
+  // and a level below it must not.
+  localparam logic [IN_BITS-1:0] FULL_SCALE_SAMPLE = {LANES{7'd0, 7'd63, 7'd0, 7'd63}};
+  localparam int TRACE_CYCLES = 64;
+
+  typedef logic [OUT_BITS-1:0] trace_t [0:TRACE_CYCLES-1];
+
+  task automatic saturation_trial(input logic [31:0] pair, output trace_t trace);
+    latency_restart(1 + window_first_place % 4, FULL_SCALE_SAMPLE);
+    repeat (184 + window_first_place) @(negedge core_clk);
+    own_eq_valid <= 1'b1;
+    own_eq_data <= {32'd0, pair};
+    repeat (16) @(negedge core_clk);
+    own_eq_valid <= 1'b0;
+    own_eq_data <= '0;
+    for (int cycle = 0; cycle < TRACE_CYCLES; cycle++) begin
+      @(negedge core_clk);
+      trace[cycle] = out_data;
+    end
+  endtask
+
+  function automatic int trace_differences(input trace_t first, input trace_t second);
+    int count;
+    count = 0;
+    for (int cycle = 0; cycle < TRACE_CYCLES; cycle++)
+      if (first[cycle] !== second[cycle])
+        count++;
+    return count;
+  endfunction
+
+  task automatic check_saturation();
+    trace_t high;
+    trace_t lower;
+    trace_t below;
+    if (window_first_place < 0) begin
+      fail("no first place of a window from the latency run");
+      return;
+    end
+    own_returns = 1'b1;
+
+    // X alone gives a positive E3, Y alone a negative one
+    for (int sign = 0; sign < 2; sign++) begin
+      int shift;
+      shift = sign == 0 ? 0 : 16;
+      saturation_trial(32'h7F7F << shift, high);
+      saturation_trial(32'h5A5A << shift, lower);
+      saturation_trial(32'h3C3C << shift, below);
+      $display("saturation: E3 %s, %0d outputs differ between levels 127 and 90, %0d between 127 and 60",
+               sign == 0 ? "positive" : "negative", trace_differences(high, lower), trace_differences(high, below));
+      if (high[TRACE_CYCLES - 1] === doubled(FULL_SCALE_SAMPLE))
+        fail("no correction seen after a window of pairs at full scale");
+      if (trace_differences(high, lower) != 0)
+        fail("window sums beyond the 20-bit limit gave different corrections");
+      if (trace_differences(high, below) == 0)
+        fail("a window sum below the limit gave the correction of a saturated one");
+    end
+    own_returns = 1'b0;
+  endtask
+
+  // One-cycle core resets placed at each cycle after the last pair of a
+  // window, so that one of them meets its correction in flight. The angles
+  // and rates must restart from zero, which the doubled outputs after each
+  // release show.
+  localparam int IN_FLIGHT_OFFSETS = 24;
+
+  task automatic check_reset_in_flight();
+    if (window_first_place < 0) begin
+      fail("no first place of a window from the latency run");
+      return;
+    end
+    own_returns = 1'b1;
+    latency_restart(1, LATENCY_SAMPLE);
+    for (int offset = 0; offset < IN_FLIGHT_OFFSETS; offset++) begin
+      repeat (184 + window_first_place + 15) @(negedge core_clk);
+      own_eq_valid <= 1'b1;
+      own_eq_data <= {32'd0, 32'h0000007F};
+      @(negedge core_clk);
+      own_eq_valid <= 1'b0;
+      own_eq_data <= '0;
+      repeat (offset) @(negedge core_clk);
+      latency_restart(1, LATENCY_SAMPLE);
+    end
+    $display("reset in flight: %0d one-cycle resets after a correcting pair", IN_FLIGHT_OFFSETS);
+    own_returns = 1'b0;
   endtask
 
   // Throughput at the pins over the steady part of the set
@@ -768,6 +893,27 @@ module tb_whinchat;
     hold_core_in_reset(cycles);
     core_reset_release_and_stream();
     residual_blocks = 0;
+  endtask
+
+  // Core reset in test mode, where the synchronizers pass the pin: the
+  // output closes one cycle after the pin falls and opens two after it rises
+  localparam int TEST_CLOSE_CYCLES = 1;
+  localparam int TEST_OPEN_CYCLES = 2;
+
+  task automatic core_reset_in_test_mode(input int cycles);
+    $display("%s: core reset in test mode for %0d cycles at line %0d", set_name, cycles, line);
+    @(negedge core_clk);
+    test_mode <= 1'b1;
+    if (input_history[ROTATOR_LATENCY - 2][IN_BITS] !== 1'b1)
+      fail("no traffic to show the early close in test mode");
+    core_reset_enter(TEST_CLOSE_CYCLES);
+    hold_core_in_reset(cycles);
+    core_reset_release_and_stream(TEST_OPEN_CYCLES);
+    residual_blocks = 0;
+
+    // Leave test mode once the synchronizer holds the released pin
+    repeat (4) @(negedge core_clk);
+    test_mode <= 1'b0;
   endtask
 
   // Ring reset with the pin low for the given cycles, checking that the
@@ -995,11 +1141,15 @@ module tb_whinchat;
       end
       "latency": begin
         measure_latency();
+        check_saturation();
+        check_reset_in_flight();
       end
       "core_reset": begin
         start_set("delay_1024");
         run_cycles(set_cycles / 2);
         core_reset_in_traffic(20);
+        run_cycles(set_cycles / 2);
+        core_reset_in_test_mode(6);
         run_to_end();
         check_settled(residual_limit);
       end
@@ -1054,6 +1204,10 @@ module tb_whinchat;
         start_set("missing_pairs");
         run_to_end();
         check_settled(residual_limit);
+
+        // Code 3 is a window of 16, so the set of code 0 must match exactly
+        start_set("reset_values", 3);
+        run_to_end();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
