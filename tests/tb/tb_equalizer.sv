@@ -21,6 +21,7 @@ module tb_equalizer #(
   logic        symbol_valid [0:DEPTH-1];
   int          cycle = 0;
   logic        phase = 1'b0;
+  logic        output_defined = 1'b0;
 
   function automatic logic [7:0] decide(input logic [7:0] component);
     logic signed [7:0] value;
@@ -68,7 +69,14 @@ module tb_equalizer #(
       for (int index = 0; index < DEPTH; index++)
         symbol_valid[index] = 1'b0;
       phase = 1'b0;
+      output_defined = 1'b0;
     end
+
+    // Decide out_data as 0 until its first valid sample, as the model does
+    // The data registers have no reset, so before that sample a netlist started
+    // from random values shows random data, which only the unused slot can carry.
+    if (out_valid === 1'b1 && !restart)
+      output_defined = 1'b1;
     now = cycle % DEPTH;
     found = 0;
     decisions[0] = '0;
@@ -77,8 +85,8 @@ module tb_equalizer #(
     for (int lane = 0; lane < LANES; lane++) begin
       if ((LANES * int'(phase) + lane) % 2 == 0) begin
         if (found < 2)
-          decisions[found] = decide_symbol(out_data[32*lane +: 32]);
-        last = decide_symbol(out_data[32*lane +: 32]);
+          decisions[found] = decide_symbol(output_defined ? out_data[32*lane +: 32] : 32'd0);
+        last = decide_symbol(output_defined ? out_data[32*lane +: 32] : 32'd0);
         found++;
       end
     end
