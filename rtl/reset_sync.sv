@@ -21,6 +21,22 @@ module reset_sync (
   end
 
   // Hand the reset to the pin in test mode
-  assign reset_n_sync = test_mode ? reset_n_pin : second_stage;
+  // The bypass is built from kit cells because synthesis adds a consensus
+  // term to a plain mux, and that term lets the pin reach the logic past the
+  // synchronizer even with test_mode low.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_L u_mode_inverter (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_n_pin),
+    .B1 (functional_mode),
+    .B2 (second_stage),
+    .Y  (reset_n_sync)
+  );
 
 endmodule
