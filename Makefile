@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 RTL := $(sort $(wildcard rtl/*.sv))
 HEADERS := $(sort $(wildcard rtl/*.svh))
 
-.PHONY: synth floorplan place ci-flow eqcheck check-floorplan FORCE
+.PHONY: synth floorplan place cts route final gds views signoff own-checks check-clock picture ci-flow eqcheck check-floorplan FORCE
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
@@ -34,15 +34,92 @@ $(BUILD)/pdn.sum: $(BUILD)/scan_swap.odb flow/pdn.tcl
 $(BUILD)/place_global.sum: $(BUILD)/pdn.odb flow/place_global.tcl
 $(BUILD)/scan_stitch.sum: $(BUILD)/place_global.odb flow/scan_stitch.tcl
 $(BUILD)/place_detail.sum: $(BUILD)/scan_stitch.odb flow/place_detail.tcl
+$(BUILD)/cts.sum: $(BUILD)/place_detail.odb flow/cts.tcl flow/clock_report.tcl
+$(BUILD)/scan_hold.sum: $(BUILD)/cts.odb flow/scan_hold.tcl constraints/shift.sdc
+$(BUILD)/route.sum: $(BUILD)/scan_hold.odb flow/route.tcl
+$(BUILD)/eco.sum: $(BUILD)/route.odb flow/eco.tcl
 $(BUILD)/%.sum: flow/setup.tcl constraints/func.sdc FORCE
 	$(stamp)
 $(BUILD)/%.odb: $(BUILD)/%.sum
 	@echo "running $*"
 	$(LAYOUT) flow/$*.tcl > $(BUILD)/$*.log 2>&1 || { tail -20 $(BUILD)/$*.log; exit 1; }
 
+# The ECO stage saves the final layout
+$(BUILD)/final.odb: $(BUILD)/eco.sum
+	@echo "running eco"
+	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place_detail.odb
 	grep -E '^(worst slack|tns|Design area|SLVT)|Region' $(BUILD)/place_detail.log $(BUILD)/floorplan.log
+
+cts: $(BUILD)/cts.odb
+	grep -E '^(pass|FAIL) |^worst slack|^tns|delay buffers' $(BUILD)/cts.log
+
+route: $(BUILD)/route.odb
+	grep -E '^worst slack|^tns|overflow|violations|Design area' $(BUILD)/route.log | tail -12
+
+final: $(BUILD)/final.odb
+	grep -E '^worst slack|^tns|slack:|ECO|No repair|Design area' $(BUILD)/eco.log
+
+# GDS of the final layout
+$(BUILD)/gds.sum: $(BUILD)/final.def flow/gds.py
+$(BUILD)/final.gds: $(BUILD)/gds.sum
+	klayout -zz -r flow/gds.py -rd design=$(BUILD)/final.def -rd out=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+		> $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+gds: $(BUILD)/final.gds
+	tail -3 $(BUILD)/gds.log
+
+# Hand-off views
+# The constraints of each mode, the netlist and the abstract come from one session each,
+# and the timing model and parasitics of each corner from a session of their own.
+VIEWS := $(BUILD)/views
+$(BUILD)/views.sum: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl constraints/shift.sdc
+$(VIEWS)/$(TOP).lef: $(BUILD)/views.sum
+	@mkdir -p $(VIEWS)
+	for view in func shift slow fast; do \
+		echo "writing the $$view views"; \
+		VIEW=$$view $(LAYOUT) flow/views.tcl > $(VIEWS)/$$view.log 2>&1 || { tail -20 $(VIEWS)/$$view.log; exit 1; }; \
+	done
+	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
+views: $(VIEWS)/$(TOP).lef
+	ls -l $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_*.lib $(VIEWS)/$(TOP)_*.spef $(VIEWS)/$(TOP)_*.sdc
+
+# Clock insertion and skew, after the tree and on the final layout
+# The report must also fail on each case of tightened limits kept under tests/cases.
+check-clock: $(BUILD)/cts.odb $(BUILD)/final.odb
+	for stage in cts final; do \
+		CLOCK_STAGE=$$stage $(LAYOUT) flow/clock_report.tcl > $(BUILD)/clock_report_$$stage.log 2>&1; status=$$?; \
+		grep -E '^(pass|FAIL) |Clock report' $(BUILD)/clock_report_$$stage.log; test $$status -eq 0 || exit 1; \
+	done
+	for case in tests/cases/clock_*.tcl; do \
+		CLOCK_STAGE=cts CLOCK_CASE=$$case $(LAYOUT) flow/clock_report.tcl > $(BUILD)/clock_report_case.log 2>&1; \
+		grep -q '^Clock report: FAIL' $(BUILD)/clock_report_case.log || { echo "$$case was not caught"; exit 1; }; \
+		grep -E '^FAIL ' $(BUILD)/clock_report_case.log; echo "$$case caught"; \
+	done
+
+# Pictures of the placed and the routed layout, side by side
+picture: $(BUILD)/place_detail.def $(BUILD)/final.def
+	for stage in place_detail final; do \
+		QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$$stage.def PICTURE_WIDTH=600 PICTURE=$(BUILD)/$$stage.png \
+			openroad -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || exit 1; \
+	done
+	magick $(BUILD)/place_detail.png $(BUILD)/final.png +append -colors 16 PNG8:doc/layout.png
+	ls -l doc/layout.png
+
+# Sign-off of the whole block and the project's own checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_OUT ?= build/signoff_full
+SIGNOFF_ARGS ?=
+OWN_CHECKS ?= $(if $(wildcard tests/own/run_all.sh),tests/own/run_all.sh,$(sort $(wildcard tests/own/*.sh)))
+own-checks:
+	@test -n "$(OWN_CHECKS)" || { echo "no project checks under tests/own"; exit 1; }
+	@status=0; for check in $(OWN_CHECKS); do echo "=== $$check"; bash $$check || status=1; done; exit $$status
+signoff: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Flow of the continuous integration, through global placement and stitching
 ci-flow: $(BUILD)/scan_stitch.odb

@@ -58,9 +58,16 @@ set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / 1000.0}]
 set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / 1000.0}]
 set x $core_left
 set y [expr {floor(($core_top - $macro_height) / 0.048) * 0.048}]
+set pair_pitch 10.8
 set index 0
 foreach inst $macros {
     set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+    # Start each pair a whole number of 10.8 um from the first, the common pitch of the M5 tracks (0.048)
+    # and the core's M5 straps (5.4). Pairs then meet the tracks and straps alike, because other offsets
+    # left the router hundreds of spacing faults at the M4 pins of one macro.
+    if {$index % 2 == 0} {
+        set x [expr {$core_left + ceil(($x - $core_left) / $pair_pitch - 1e-6) * $pair_pitch}]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
     puts "Placed [$inst getName] at $x $y $orient"

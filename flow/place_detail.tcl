@@ -6,6 +6,39 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 
+# Report each region's density as placed globally
+foreach region [[ord::get_db_block] getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set area [expr {[$box dx] * double([$box dy]) / 1e6}]
+    set cells 0.0
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            set master [$inst getMaster]
+            set cells [expr {$cells + [$master getWidth] * double([$master getHeight]) / 1e6}]
+        }
+    }
+    puts [format "Region %-18s density %5.1f%% (%.0f of %.0f um2)" [$region getName] [expr {100 * $cells / $area}] $cells $area]
+}
+
+# Drop the unit regions
+# They have served global placement. The legalizer keeps every cell of no unit outside all regions,
+# so repair and clock tree buffers would otherwise be moved far from their loads.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
+
+# Buffer every port
+# buffer_ports skips the ports that case analysis holds constant (the test controls, and scan_out behind
+# its gate), so these get a buffer each by hand, kept from later repair.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+foreach port [get_ports {scan_en test_mode scan_out*}] {
+    set name [string trim [regsub -all {\W+} [get_full_name $port] _] _]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $port] \
+        -buffer_name ${name}_port -net_name ${name}_port]
+    set_dont_touch $buffer
+}
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
@@ -25,20 +58,6 @@ report_tns
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}
 report_design_area
-
-# Report each region's density
-foreach region [[ord::get_db_block] getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    set area [expr {[$box dx] * double([$box dy]) / 1e6}]
-    set cells 0.0
-    foreach group [$region getGroups] {
-        foreach inst [$group getInsts] {
-            set master [$inst getMaster]
-            set cells [expr {$cells + [$master getWidth] * double([$master getHeight]) / 1e6}]
-        }
-    }
-    puts [format "Region %-18s density %5.1f%% (%.0f of %.0f um2)" [$region getName] [expr {100 * $cells / $area}] $cells $area]
-}
 
 # Count the SLVT share
 set total 0

@@ -12,15 +12,22 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
-# Read the slow corner
+# Read the corners
 # LVT maps the logic and SLVT is there for repair. RVT gives the clock gates and the port drivers.
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $kit_lib/asap7sc7p5t_${group}_LVT_SS_nldm_*]
-    read_liberty [glob $kit_lib/asap7sc7p5t_${group}_SLVT_SS_nldm_*]
+# Stages that repair hold set corners to {slow fast} before they source this file.
+if {![info exists corners]} { set corners slow }
+define_corners {*}$corners
+foreach corner $corners {
+    set flavor [dict get {slow SS fast FF} $corner]
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty -corner $corner [glob $kit_lib/asap7sc7p5t_${group}_LVT_${flavor}_nldm_*]
+        read_liberty -corner $corner [glob $kit_lib/asap7sc7p5t_${group}_SLVT_${flavor}_nldm_*]
+    }
+    read_liberty -corner $corner [glob $kit_lib/asap7sc7p5t_SEQ_RVT_${flavor}_nldm_*]
+    read_liberty -corner $corner [glob $kit_lib/asap7sc7p5t_INVBUF_RVT_${flavor}_nldm_*]
+    # The SRAM has a typical view only, used at both corners with the derate of the constraints
+    read_liberty -corner $corner $kit_lib/fakeregfile_128x64.lib
 }
-read_liberty [glob $kit_lib/asap7sc7p5t_SEQ_RVT_SS_nldm_*]
-read_liberty [glob $kit_lib/asap7sc7p5t_INVBUF_RVT_SS_nldm_*]
-read_liberty $kit_lib/fakeregfile_128x64.lib
 
 # Shared settings
 set utilization 0.54
@@ -34,7 +41,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDF* ICG* *_ASAP7_75t_R}
 
 # Find the unit of an instance from its name
 # The first level of the name is the unit's instance, and rotator lanes carry their index.
+# The core side of the configuration handshake joins no unit, so that its registers are placed near their
+# loads in every unit rather than in the ring corner.
 proc unit_of {name} {
+    if {[string match {u_ring_interface.u_config_sink.*} $name]} { return other }
     if {[regexp {^[^.]*rotator[^.]*\.lanes\\?\[(\d+)\\?\]\.} $name -> lane]} { return lane$lane }
     if {[regexp {^[^.]*jones[^.]*\.broadcast\\?\[(\d+)\\?\]\.} $name -> lane]} { return lane$lane }
     foreach unit {jones_convert stokes_correlator kalman_tracker ring_interface delay_line} {

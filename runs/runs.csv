@@ -1,0 +1,26 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+lanes3_place,8fa564c+,place_detail,-63.25,-2773.84,,,,9526,lanes3_place.rst
+shadow_free,8fa564c+,place_detail,-1.76,-2.12,,,,9548,lanes3_place.rst
+tree_first,8fa564c+,cts,2.42,0.00,8.74,,,10081,cts_tree.rst
+regions_dropped,8fa564c+,place_detail,15.27,0.00,,,,9542,cts_tree.rst
+tree_split,8fa564c+,cts,25.42,0.00,9.80,,,9729,cts_tree.rst
+route_first,8fa564c+,route,,,,0,480,,sram_channel.rst
+route_strap_pitch,8fa564c+,route,,,,0,262,,sram_channel.rst
+pair_pitch_place,8fa564c+,place_detail,-6.93,-115.14,,,,9601,sram_channel.rst
+pair_pitch_cts,8fa564c+,cts,0.63,0.00,9.87,,,9781,sram_channel.rst
+pair_pitch_route,8fa564c+,route,1.04,0.00,10.27,0,0,9857,sram_channel.rst
+pair_pitch_final,8fa564c+,final,12.83,0.00,8.51,0,0,9857,sram_channel.rst
+signoff_timing_1,8fa564c+,signoff slack,18.38,,-50.58,0,0,9857,signoff_timing.rst
+ports_scan_hold_place,8fa564c+,place_detail,-11.11,-423.95,,,,9600,signoff_timing.rst
+ports_scan_hold_cts,8fa564c+,cts,-7.81,-140.24,10.01,,,,signoff_timing.rst
+ports_scan_hold_route,8fa564c+,route,-1.11,-1.60,13.82,2,0,9860,signoff_timing.rst
+ports_scan_hold_final,8fa564c+,final,0.92,0.00,13.13,2,0,9863,signoff_timing.rst
+signoff_timing_2,8fa564c+,signoff slack,8.29,,5.42,2,0,9863,signoff_crossings.rst
+test_ports_place,8fa564c+,place_detail,-1.65,-3.10,,,,9633,signoff_crossings.rst
+test_ports_cts,8fa564c+,cts,0.06,0.00,10.00,,,9825,signoff_crossings.rst
+test_ports_route,8fa564c+,route,1.26,0.00,12.72,0,0,9925,signoff_crossings.rst
+test_ports_final,8fa564c+,final,5.46,0.00,11.22,0,0,9925,signoff_crossings.rst
+signoff_full_1,8fa564c+,signoff whole,11.98,,5.33,0,0,9925,signoff_full.rst
+scan_in_budget_route,8fa564c+,route,0.88,0.00,12.77,3,0,9903,signoff_full.rst
+scan_in_budget_final,8fa564c+,final,6.69,0.00,5.85,3,0,9903,signoff_full.rst
+signoff_timing_3,8fa564c+,signoff slack,11.57,,5.69,3,0,9903,signoff_full.rst

@@ -1,0 +1,4 @@
+# Clock limits tightened below what the tree reaches
+
+set insertion_limit 100.0
+set skew_limit 10.0
