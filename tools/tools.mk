@@ -3,6 +3,9 @@
 SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads 8 -exit
 
+# Simulator of the project's own checks, from X in four states, with the cells' timing checks off
+export SIMULATOR = poppy sim -nospecify
+
 # Messages that mean a constraint matched nothing
 UNMATCHED = grep -E 'STA-0(366|349|350|351|352|353)|not found' 
 
