@@ -11,7 +11,7 @@ UNMATCHED = grep -E 'STA-0(366|349|350|351|352|353)|not found'
 
 # Equivalence of the stitched netlist with the RTL
 # eqcheck refuses a path through a link, so it runs in the real build folder with its inputs one level below.
-EQ_DIR = $(realpath build)/$(TOP)/eqcheck
+EQ_DIR = $(realpath build)/$(TOP)/equivalence
 KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_LVT_SS_* $(KIT_LIB)/asap7sc7p5t_$(group)_SLVT_SS_*)) \
 	$(wildcard $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_* $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_SS_*) \
@@ -20,7 +20,7 @@ comma = ,
 empty =
 space = $(empty) $(empty)
 
-eqcheck: $(BUILD)/scan_stitch.odb
+equivalence: $(BUILD)/scan_stitch.odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(TOP) -I rtl $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
 		--remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL)
