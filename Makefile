@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 RTL := $(sort $(wildcard rtl/*.sv))
 HEADERS := $(sort $(wildcard rtl/*.svh))
 
-.PHONY: synth floorplan place cts route final gds views signoff own-checks check-clock picture ci-flow eqcheck check-floorplan FORCE
+.PHONY: synth floorplan place cts route final gds views signoff own-checks check-clock picture ci-flow equivalence check-floorplan FORCE
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
