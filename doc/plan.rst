@@ -491,3 +491,11 @@ The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
 M9. Each SRAM's M4 supply bars are crossed by M5 straps at 2.16 um in a
 macro grid. Signals route on M2 to M7. The vias above M6 have a wider cut
 pitch than the tool's default, whose arrays break the via spacing rules.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``8354522``, with the testbench at 100% of
+lines and branches and the outline derived above. From there on an RTL
+change needs a reason from a report, a review finding or a failing test,
+and each one is recorded in ``runs/``.
