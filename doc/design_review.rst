@@ -28,7 +28,7 @@ First review
        group, and a monitor lane rotates each delayed sample by the group's
        matrix before the Stokes products.
      - model and testbench step runs
-     - open
+     - passes: bench ``step``, model step scenario
    * - R2
      - D = 1,024: about 65 windows measure the same old residual, and an
        angle gain of 0.1 overshoots to 3.2 rad.
@@ -36,7 +36,7 @@ First review
      - The innovation is formed against the stored angles and the state
        predicted back over L, and the angle gain carries ``(L / N) K2``.
      - model and testbench runs at D = 64 and 1,024 with equal gains
-     - open
+     - passes: bench ``long_delay``, model D = 1,024 scenarios
    * - R3
      - With angle 3 at 2**20 a correction of angle 1 turns the output the
        other way, and the residual grows each window.
@@ -45,7 +45,7 @@ First review
        transposed, secant and tangent of angle 2, saturating).
      - model and testbench runs from angle 3 = 2**20 and across angle 2 =
        2**19
-     - open
+     - passes: bench ``angles``, model scenarios
    * - R4
      - A radix-2 divider makes a gain step 25 to 29 cycles, longer than a
        16-cycle window.
@@ -53,7 +53,7 @@ First review
      - A radix-4 divider and three multipliers on a 16-cycle schedule.
      - RTL assertion that the gains are complete before each close at
        WINDOW = 16; bit-exact comparison with the model
-     - open
+     - passes: the assertion holds in every bench run
    * - R5
      - After a short core reset the correlator pairs returns with stale
        SRAM words, which are unknown in four-state simulation.
@@ -62,7 +62,7 @@ First review
        pairs start only at a window start after ``D + 64`` writes.
      - testbench runs with a core reset at D = 1,024 and DELAY changes;
        four-state simulation after reset
-     - open
+     - passes: bench ``core_reset`` and ``registers``, own four-state simulation
    * - R6
      - An odd equalizer delay in symbols puts odd symbols in the low
        return slot, which lane 0 never holds.
@@ -70,7 +70,7 @@ First review
      - RETURN_SLOT selects the slot, and the stored lane follows the
        symbol-phase bit.
      - testbench run with an odd equalizer delay and RETURN_SLOT = 1
-     - open
+     - passes: bench ``odd_delay``
    * - R7
      - A block reset in the middle of a forwarded frame passes on a
        truncated frame that a later block misreads.
@@ -80,7 +80,7 @@ First review
        strobe has been low for a cycle.
      - testbench runs with a ring reset inside a forwarded and an addressed
        frame
-     - open
+     - passes: bench ``ring_reset``
    * - R8
      - Reset reached the ports only on clock edges, and the first access
        after release had no stated latency.
@@ -88,7 +88,7 @@ First review
      - Clocked port gates behind the reset synchronizer, opened after the
        last reset copy; the interface document states the cycles.
      - testbench checks of each reset alone in mid-traffic
-     - open
+     - passes: bench ``core_reset``, ``ring_reset`` and ``latency``
    * - R9
      - The north-east region held the correlator and the filter at 84% and
        more.
@@ -96,7 +96,7 @@ First review
      - The tracker moves to the centre, and each region is sized from its
        unit's area.
      - placement region density report, global route without overflow
-     - open
+     - densities 54 to 56%; global route left 3 tracks of overflow in one M2 cell, which detailed routing cleared
    * - R10
      - An unbalanced tree below a hand-made trunk, and an ICGx1 into an
        SRAM clock pin, put the SRAM at about 430 ps of insertion.
@@ -104,14 +104,14 @@ First review
      - Equal gate depth on every leaf, strong gates on the SRAM clock pins,
        the clock wire on M5, a budget for each level.
      - own insertion and skew script after the tree and at sign-off
-     - open
+     - passes: 205 ps of insertion and 24 ps of skew at the slow corner on the routed layout
    * - R11
      - The J3 stage summed two 10x10 products in one cycle, about 1,070 ps
        at the slow corner.
      - minor
      - J3 is split into products and sums.
      - placed timing at the slow corner
-     - open
+     - passes: setup +12.0 ps at sign-off
 
 Second review
 -------------
@@ -137,7 +137,7 @@ Second review
        takes its predicted value.
      - model run with missing pairs; testbench run with ``eq_valid`` low
        for part of a window and for a whole window
-     - open
+     - passes: bench ``windows``, model missing-pairs scenario
    * - S2
      - D = 1,024 with an angle gain of 0.1: without a delay term in the
        angle correction the error update has a determinant of 1.24, and
@@ -146,7 +146,7 @@ Second review
      - ``KA = K1 + (L / N) K2``, formed in the gain recursion while its
        multipliers are idle.
      - model and testbench runs at D = 1,024 from the start-up gains
-     - open
+     - passes: bench ``long_delay``
    * - S3
      - WINDOW = 64 under a steady rotation: four groups with four
        reference matrices, measured against one group's angles, leave a
@@ -155,7 +155,7 @@ Second review
      - Windows are aligned to groups, and the whole window is measured
        against its first group's angles and matrix.
      - model run at WINDOW = 64 under 1 Mrad/s
-     - open
+     - passes: bench ``windows``, model WINDOW = 64 scenario
    * - S4
      - At LANES = 3 the return has no defined format, and at 5 lanes the
        symbols do not fit two slots.
@@ -163,9 +163,8 @@ Second review
      - The plan states the stored symbol for every LANES value (the first
        on-time sample of the cycle), how the symbol-phase bit starts and
        moves, and that the selected slot must carry the stored symbol.
-     - LANES is set to 4 from the first synthesis; 3 and 5 are not
-       simulated
-     - open
+     - every bench run, since the first synthesis set LANES to 3
+     - three lanes built and tested; five lanes elaborate but are not simulated
    * - S5
      - An asynchronously asserted reset gates ``out_valid`` inside the
        equalizer's setup window, and on release the ports open before the
@@ -175,7 +174,7 @@ Second review
        gates are flops, and they open only after the last reset copy has
        released.
      - testbench checks of each reset alone; interface document timing
-     - open
+     - passes: bench ``core_reset`` and ``ring_reset``
    * - S6
      - Hold freezes the angle but the rate keeps taking corrections, and
        clear keeps the old rate.
@@ -184,4 +183,4 @@ Second review
        the angle, the rate and every correction in flight.
      - model and testbench run of a long hold with a nonzero residual,
        then release
-     - open
+     - passes for hold: bench ``step``; clear in flight is checked only by properties
