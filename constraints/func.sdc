@@ -50,12 +50,9 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_f
 set_output_delay {*}$ring_outside -max 1600 [get_ports {ring_out_data[*] ring_out_frame}]
 
 # Scan inputs
-# scan_in reaches only SI pins, which scan_en deselects in this mode, so these budgets time nothing.
-# They keep every input constrained, on the clock of its chain.
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_outside -max 400 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
-set_input_delay {*}$ring_outside -max 1600 [get_ports {scan_in[7]}]
+# Hold scan_in low, as the chip does outside test. It reaches only SI pins, which scan_en deselects here,
+# and the specification gives it a budget in shift mode alone.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # Reset pins
 # The reset pins are asynchronous and each one is sampled by a two-flop synchronizer.

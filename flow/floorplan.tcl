@@ -83,21 +83,34 @@ set dbu [$db_block getDbUnitsPerMicron]
 odb::dbBlockage_create $db_block [expr {round($core_left * $dbu)}] [expr {round($blockage_bottom * $dbu)}] \
     [expr {round($macro_row_right * $dbu)}] [expr {round($core_top * $dbu)}]
 
+# Cut the rows under the SRAM row
+# No cell may sit in the row or its channels, and rows left there would carry no taps,
+# which the tap rule counts against the block. Each row that reaches into the blocked
+# corner keeps only its part east of it.
+set cut 0
+set row_left [expr {round($macro_row_right * $dbu)}]
+foreach row [$db_block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= round($blockage_bottom * $dbu) || [$box xMin] >= $row_left} continue
+    set site [$row getSite]
+    set site_width_dbu [$site getWidth]
+    set first [expr {int(ceil(double($row_left - [$box xMin]) / $site_width_dbu))}]
+    set count [expr {[$row getSiteCount] - $first}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y0 [$box yMin]
+    set x0 [expr {[$box xMin] + $first * $site_width_dbu}]
+    odb::dbRow_destroy $row
+    if {$count > 0} {
+        odb::dbRow_create $db_block $name $site $x0 $y0 $orient HORIZONTAL $count $site_width_dbu
+    }
+    incr cut
+}
+puts "Cut $cut rows under the SRAM row"
+
 # Taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 2 -halo_width_y 2
-
-# Remove the taps inside the SRAM row, which holds no other cell
-set removed 0
-foreach inst [$db_block getInsts] {
-    if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_L"} continue
-    set box [$inst getBBox]
-    if {[$box yMax] > round($blockage_bottom * $dbu) && [$box xMin] < round($macro_row_right * $dbu)} {
-        odb::dbInst_destroy $inst
-        incr removed
-    }
-}
-puts "Removed $removed taps from the SRAM row"
 
 # Size the rotator bands
 # Lane 0 is the top band. The ring interface takes the south-east corner of the lowest band,
