@@ -487,10 +487,15 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
-10.8 um, and an M8 and M9 mesh at 16.2 um with the block's supply pins on
-M9. Each SRAM's M4 supply bars are crossed by M5 straps at 2.16 um in a
-macro grid. Signals route on M2 to M7. The vias above M6 have a wider cut
-pitch than the tool's default, whose arrays break the via spacing rules.
+10.8 um, and an M8 and M9 mesh at 8.1 um with the block's supply pins on
+M9. The mesh straps are 2.0 um wide, with 1.2 um between a VSS strap and
+its VDD strap. The bumps stand 48.6 um apart across the block, which is
+six mesh pitches, and each of them lands on a strap of its own net. Each
+SRAM has a macro grid of its own: M5 straps at 2.16 um cross its M4 supply
+bars, and M7 straps at 4.32 um take two straps of each net over every
+macro up to the M8 mesh. Signals route on M2 to M7. The vias above M6 have
+a wider cut pitch than the tool's default, whose arrays break the via
+spacing rules.
 
 RTL freeze
 ----------
