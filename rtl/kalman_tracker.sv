@@ -137,11 +137,22 @@ module kalman_tracker (
   assign turn_index = 10'(({1'b0, win_angles[47:32]} + 17'd16) >> 5);
   assign scale_index = 10'(({1'b0, win_angles[31:16]} + 17'd16) >> 5);
 
+  logic signed [11:0] table_sine;
+  logic signed [11:0] table_cosine;
+
   sine_table u_turn_table (
     .index  (turn_index),
-    .sine   (turn_sine),
-    .cosine (turn_cosine)
+    .sine   (table_sine),
+    .cosine (table_cosine)
   );
+
+  // Look the turn up a cycle ahead
+  // The window's angles hold from its start to past its close, so the value taken a cycle early
+  // is the same, and the lookup leaves the cycle of the turn's products.
+  always_ff @(posedge free_clk) begin
+    turn_sine <= table_sine;
+    turn_cosine <= table_cosine;
+  end
 
   // Fold the secant and tangent index into a quarter
   // Both tables are symmetric about a quarter turn and repeat each half turn with secant's sign

@@ -251,6 +251,12 @@ def build_stimulus(seed):
                     cycles[target]["hold"] = 1
                 if offset == 11:
                     cycles[target]["clear"] = 1
+
+    # Hold each window's angles for the cycle before its close, as the correlator does
+    for index in range(1, len(cycles)):
+        if cycles[index]["close"]:
+            cycles[index - 1]["angles"] = list(cycles[index]["angles"])
+            cycles[index - 1]["unknown"] = cycles[index]["unknown"]
     return cycles
 
 
