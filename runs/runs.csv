@@ -24,3 +24,7 @@ signoff_full_1,8fa564c+,signoff whole,11.98,,5.33,0,0,9925,signoff_full.rst
 scan_in_budget_route,8fa564c+,route,0.88,0.00,12.77,3,0,9903,signoff_full.rst
 scan_in_budget_final,8fa564c+,final,6.69,0.00,5.85,3,0,9903,signoff_full.rst
 signoff_timing_3,8fa564c+,signoff slack,11.57,,5.69,3,0,9903,signoff_full.rst
+grid_mesh_route,688ff06+,route,-25.96,-1759.99,12.29,4,0,9775,ir_drop.rst
+grid_mesh_final,688ff06+,final,-13.92,-366.31,13.59,4,0,9781,ir_drop.rst
+grid_mesh_ir,688ff06+,signoff ir,,,,4,0,9781,ir_drop.rst
+signoff_timing_4,688ff06+,signoff slack,-8.30,,7.61,4,0,9781,ir_drop.rst
