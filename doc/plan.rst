@@ -390,20 +390,43 @@ sync_2ff            two-flop synchronizer
 
 Signals between units (core clock, all registered at the source):
 
-==================================  ===========  ===============================
-Signal                              From → to    Meaning
-==================================  ===========  ===============================
-``angle[65:0]``                     tracker → conversion, delay line   A3, A2, A1 (22 bit each, A1 low)
-``coef[LANES*128-1:0]``             conversion → rotator   broadcast registers, lane l at ``128 l``: a, b, c, d each {g, m, p} with p low
-``dl_sample[27:0]``, ``dl_valid``   delay line → correlator   paired input symbol, in the cycle five before the return register holds its pair (the monitor lane has five registers)
-``dl_index[9:0]``                   delay line → correlator   that symbol's index
-``dl_fill``                         delay line → correlator   the fill count has reached D + 64
-``dl_restart``                      delay line → correlator   one-cycle pulse when the fill restarts
-``grp_angles[47:0]``, ``grp_num[5:0]``, ``grp_strobe``   delay line → correlator   angles of group ``grp_num``, at least 24 cycles before its first symbol on ``dl_sample``
-``win_close``, ``win_sum[59:0]``, ``win_count[6:0]``, ``win_angles[47:0]``, ``win_length[1:0]``   correlator → tracker   in cycle 6 of the loop table: E3, E2, E1 (20 bit each), n, the window's G and its length code
-``cfg_*``                           ring interface → units   the core's shadow copy of the registers
-``status[15:0]``                    units → ring interface   STATUS
-==================================  ===========  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Signal
+     - From and to
+     - Meaning
+   * - ``angle[65:0]``
+     - tracker to conversion and delay line
+     - A3, A2, A1 (22 bit each, A1 low)
+   * - ``coef[LANES*128-1:0]``
+     - conversion to rotator
+     - broadcast registers, lane l at ``128 l``: a, b, c, d (a low), each {g, m, p} with p low
+   * - ``dl_sample[27:0]``, ``dl_valid``
+     - delay line to correlator
+     - paired input symbol, in the cycle five before the return register holds its pair (the monitor lane has five registers)
+   * - ``dl_index[9:0]``
+     - delay line to correlator
+     - that symbol's index
+   * - ``dl_fill``
+     - delay line to correlator
+     - the fill count has reached D + 64, timed to the return register
+   * - ``dl_restart``
+     - delay line to correlator
+     - one-cycle pulse when the fill restarts, timed to the return register
+   * - ``grp_angles[47:0]``, ``grp_num[5:0]``, ``grp_strobe``
+     - delay line to correlator
+     - angles of group ``grp_num``, at least 24 cycles before its first symbol on ``dl_sample``
+   * - ``win_close``, ``win_sum[59:0]``, ``win_count[6:0]``, ``win_angles[47:0]``, ``win_length[1:0]``
+     - correlator to tracker
+     - in cycle 6 of the loop table: E3, E2, E1 (20 bit each), n, the window's G (held from the window's start to past its close) and its length code
+   * - ``cfg_*``
+     - ring interface to units
+     - the core's shadow copy of the registers
+   * - ``status[15:0]``
+     - units to ring interface
+     - STATUS
 
 Modes and test
 --------------
@@ -429,24 +452,24 @@ Floorplan
 
 The outline comes from the scan netlist at a starting utilization of 54%
 and a width-to-height ratio of 1.2, and is fixed at RTL freeze. With the
-synthesized cell area counted at the scan flops' size (8,159 um2) and the
-four macros (1,124 um2), the core is 9,283 / 0.54 = 17,190 um2, which gives
-a core of 143.5 x 119.6 um and, with a margin of four rows, a die of
-145.7 x 121.8 um (17,741 um2). These figures come from the floorplan stage
-on the RTL of commit ``f0290a6``.
+synthesized cell area counted at the scan flops' size (7,993 um2) and the
+four macros (1,124 um2), the core is 9,117 / 0.54 = 16,883 um2, which gives
+a core of 142.2 x 118.5 um (16,859 um2 on the site grid) and, with a margin
+of four rows, a die of 144.4 x 120.7 um (17,427 um2). These figures come
+from the floorplan stage of the signed-off run (commit ``5db1c31``).
 
 Each unit gets a region sized from its own cell area at 54%:
 
-==================  =====================  ====================================
-Region              Contents               Place
-==================  =====================  ====================================
-SRAM row            four macros            north edge, from the west corner
-stokes_correlator   12,540 cells           north-east, beside ``eq_*`` and the SRAM channels
-jones_convert       6,579 cells            centre, west
-kalman_tracker      26,553 cells           centre, east, under the correlator
-lane0 to lane2      about 3,030 cells each horizontal bands in the south, lane 0 at the top
-ring_interface      832 cells              south-east corner, beside the ring pins
-==================  =====================  ====================================
+==================  ======================  ==============================================
+Region              Contents                Place
+==================  ======================  ==============================================
+SRAM row            four macros             north edge, from the west corner
+stokes_correlator   12,940 cells            north-east, beside ``eq_*`` and the SRAM channels
+jones_convert       6,824 cells             centre, west
+kalman_tracker      24,247 cells            centre, east, under the correlator
+lane0 to lane2      about 3,120 cells each  horizontal bands in the south, lane 0 at the top
+ring_interface      830 cells               south-east corner, beside the ring pins
+==================  ======================  ==============================================
 
 The macros' pins are all on one edge. The macros stand in pairs that face
 each other (MY then R0), so each pair shares one pin channel of 6 um, and
@@ -463,7 +486,7 @@ the south-west corner, the ring pins at the south-east, and the scan and
 test pins between them. The regions hold their units through global
 placement and are then removed, so that the tree's and repair's buffers can
 be legalized near their loads. The placement stage reports each region's
-density.
+density, which was 54.3% to 55.0% in the signed-off run.
 
 Clock tree
 ----------
