@@ -94,3 +94,8 @@ min = 0.5
 [[goal]]
 figure = "bench_max_loop_latency_cycles"
 max = 24
+
+# Outline fixed at RTL freeze from 54% utilization at 1.2:1: die 144.396 x 120.690 um
+[[goal]]
+figure = "die_area_um2"
+max = 17428
