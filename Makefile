@@ -38,7 +38,7 @@ $(BUILD)/cts.sum: $(BUILD)/place_detail.odb flow/cts.tcl flow/clock_report.tcl
 $(BUILD)/scan_hold.sum: $(BUILD)/cts.odb flow/scan_hold.tcl constraints/shift.sdc
 $(BUILD)/route.sum: $(BUILD)/scan_hold.odb flow/route.tcl
 $(BUILD)/eco.sum: $(BUILD)/route.odb flow/eco.tcl
-$(BUILD)/%.sum: flow/setup.tcl constraints/func.sdc FORCE
+$(BUILD)/%.sum: flow/setup.tcl flow/config.mk constraints/func.sdc FORCE
 	$(stamp)
 $(BUILD)/%.odb: $(BUILD)/%.sum
 	@echo "running $*"
@@ -129,7 +129,7 @@ ci-flow: $(BUILD)/scan_stitch.odb
 # Floorplan and scan targets
 # The check must also fail on each bad case kept under tests/cases.
 check-floorplan: $(BUILD)/scan_stitch.odb
-	$(LAYOUT) flow/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; status=$$?; grep -E '^(pass|FAIL)|Floorplan check' $(BUILD)/check_floorplan.log; test $$status -eq 0
+	$(LAYOUT) flow/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; status=$$?; grep -E '^(pass|FAIL)|^utilization|^region|Floorplan check' $(BUILD)/check_floorplan.log; test $$status -eq 0
 	for case in tests/cases/floorplan_*.tcl; do \
 		FLOORPLAN_CASE=$$case $(LAYOUT) flow/check_floorplan.tcl > $(BUILD)/check_floorplan_case.log 2>&1 && { echo "$$case was not caught"; exit 1; }; \
 		grep -E '^FAIL|Floorplan check' $(BUILD)/check_floorplan_case.log; echo "$$case caught"; \

@@ -450,15 +450,21 @@ test enable, and ``test_mode`` makes each reset synchronizer pass its pin.
 Floorplan
 ---------
 
-The outline comes from the scan netlist at a starting utilization of 54%
-and a width-to-height ratio of 1.2, and is fixed at RTL freeze. With the
-synthesized cell area counted at the scan flops' size (7,993 um2) and the
-four macros (1,124 um2), the core is 9,117 / 0.54 = 16,883 um2, which gives
-a core of 142.2 x 118.5 um (16,859 um2 on the site grid) and, with a margin
-of four rows, a die of 144.4 x 120.7 um (17,427 um2). These figures come
-from the floorplan stage of the signed-off run (commit ``5db1c31``).
+The outline was derived from the scan netlist at a starting utilization of
+54% and a width-to-height ratio of 1.2, and is fixed since RTL freeze. With
+the synthesized cell area counted at the scan flops' size (7,993 um2) and
+the four macros (1,124 um2), the core is 9,117 / 0.54 = 16,883 um2, which
+gives a core of 142.2 x 118.5 um (16,859 um2 on the site grid) and, with a
+margin of four rows, a die of 144.4 x 120.7 um (17,427 um2). These figures
+come from the floorplan stage of the run at commit ``5db1c31``. The die and
+core boxes, and the unit regions below, now stand in the flow settings
+(``DIE_AREA``, ``CORE_AREA`` and ``REGION_*`` in ``flow/config.mk``), so
+the outline, the pins and the supply points stay where they are whatever
+the netlist does. The limits of the specification hold the die area to
+17,428 um2 at most. Utilization is a measured figure from then on, and the
+floorplan stage prints it with each region's density.
 
-Each unit gets a region sized from its own cell area at 54%:
+Each unit has a region whose area was sized from its own cell area at 54%:
 
 ==================  ======================  ==============================================
 Region              Contents                Place

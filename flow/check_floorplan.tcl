@@ -18,18 +18,40 @@ proc verdict {ok text} {
 }
 proc um {value} { expr {$value / double($::dbu)} }
 
-# Check the outline and utilization
+# Check the outline against the flow settings
+set die [$db_block getDieArea]
 set core [$db_block getCoreArea]
+set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [um $value] }]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { format %.3f [um $value] }]
+set die_setting [lmap value [setting DIE_AREA] { format %.3f $value }]
+set core_setting [lmap value [setting CORE_AREA] { format %.3f $value }]
+verdict [expr {$die_box eq $die_setting}] "die \{$die_box\}, flow setting \{$die_setting\}"
+verdict [expr {$core_box eq $core_setting}] "core \{$core_box\}, flow setting \{$core_setting\}"
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
+verdict [expr {abs($core_width / $core_height - $aspect) < 0.01}] [format "outline %.2f x %.2f um, ratio %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
+
+# Report the utilization and the density of each region
+# Both are measured figures, because the outline no longer follows the netlist.
 set cell_area 0.0
+set region_area [dict create]
 foreach inst [$db_block getInsts] {
     set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        set name [$group getName]
+        dict set region_area $name [expr {[dict exists $region_area $name] ? [dict get $region_area $name] + $area : $area}]
+    }
 }
-set used [expr {$cell_area / ($core_width * $core_height)}]
-verdict [expr {abs($core_width / $core_height - $aspect) < 0.01}] [format "outline %.2f x %.2f um, ratio %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
-verdict [expr {$used >= 0.50 && $used <= 0.65}] [format "utilization %.1f%%, from a start of %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
+puts [format "utilization %.1f%% of the core, macros included" [expr {100 * $cell_area / ($core_width * $core_height)}]]
+foreach region [$db_block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set name [$region getName]
+    set used [expr {[dict exists $region_area $name] ? [dict get $region_area $name] : 0.0}]
+    puts [format "region %-18s density %.1f%%" $name [expr {100 * $used / ([um [$box dx]] * [um [$box dy]])}]]
+}
 
 # Check the routing layers
 verdict [expr {$signal_layers in {M1-M7 M2-M7 M2-M6 M1-M6}}] "signal routing layers $signal_layers"
@@ -71,7 +93,6 @@ foreach inst [$db_block getInsts] {
 verdict [expr {$intruders == 0}] "$intruders cells in the SRAM row and its channels"
 
 # Check the pin sides
-set die [$db_block getDieArea]
 proc side {bterm} {
     set box [$bterm getBBox]
     set die [[ord::get_db_block] getDieArea]

@@ -27,25 +27,22 @@ foreach inst [$db_block getInsts] {
 }
 puts [format "Cell area as scanned %.1f um2, macros %.1f um2" $scan_area $macro_area]
 
-# Size the core
-set row 0.27
-set site_width 0.054
-set core_area [expr {($scan_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row) * $row}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
-set margin [expr {4 * $row}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "Core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+# Take the outline from the flow settings
+# The outline is fixed, so the utilization is measured against it and not used to size the core.
+lassign [setting DIE_AREA] die_left die_bottom die_right die_top
+lassign [setting CORE_AREA] core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set utilization [expr {($scan_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]]
+puts [format "Utilization %.1f%% of the core, as scanned" [expr {100 * $utilization}]]
 initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+    -die_area [list $die_left $die_bottom $die_right $die_top] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
-set core_left $margin
-set core_bottom $margin
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
+set row 0.27
+set site_width 0.054
 
 # Place the SRAMs along the north edge
 # Their pins are all on the west edge of the macro. Pairs face each other, MY then R0,
@@ -112,55 +109,17 @@ puts "Cut $cut rows under the SRAM row"
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 2 -halo_width_y 2
 
-# Size the rotator bands
-# Lane 0 is the top band. The ring interface takes the south-east corner of the lowest band,
-# which is made taller by the same area.
+# Take the unit regions from the flow settings
+# Lane 0 is the top band and the ring interface takes the south-east corner of the lowest band.
+# The conversion sits west and the tracker east, under the correlator in the north-east corner.
 set lanes [llength [lsearch -all -glob [dict keys $unit_area] lane*]]
-if {$lanes == 0} { error "no rotator lane found by name" }
-proc region_area {unit} { expr {[dict get $::unit_area $unit] / $::utilization} }
 set bands [dict create]
-set last [expr {$lanes - 1}]
-set band_height [expr {([region_area lane$last] + max([region_area ring_interface], 0.0)) / $core_width}]
-# Keep the ring box at least 8 um wide, because taps and end caps take a share of short rows.
-set ring_width [expr {max(8.0, [region_area ring_interface] / $band_height)}]
-set ring_left [expr {$core_right - $ring_width}]
-dict set bands lane$last [list $core_left $core_bottom $ring_left [expr {$core_bottom + $band_height}]]
-dict set bands ring_interface [list $ring_left $core_bottom $core_right [expr {$core_bottom + $band_height}]]
-set y [expr {$core_bottom + $band_height}]
-for {set lane [expr {$lanes - 2}]} {$lane >= 0} {incr lane -1} {
-    set height [expr {[region_area lane$lane] / $core_width}]
-    dict set bands lane$lane [list $core_left $y $core_right [expr {$y + $height}]]
-    set y [expr {$y + $height}]
+foreach name [lsearch -all -inline -glob [dict keys $flow_settings] REGION_*] {
+    dict set bands [string tolower [string range $name 7 end]] [setting $name]
 }
-set rotator_top $y
-
-# Size the centre band
-# The conversion sits west and the tracker east, under the correlator. Where the band reaches
-# the SRAM row, the blocked corner is left out of the conversion's area.
-set centre_area [expr {[region_area jones_convert] + [region_area kalman_tracker]}]
-set blocked_width [expr {$macro_row_right - $core_left}]
-set centre_height [expr {$centre_area / $core_width}]
-set overlap [expr {max(0.0, $rotator_top + $centre_height - $blockage_bottom)}]
-if {$overlap > 0} {
-    set centre_height [expr {($centre_area - $blocked_width * ($blockage_bottom - $rotator_top)) / ($core_width - $blocked_width)}]
-    set overlap [expr {$rotator_top + $centre_height - $blockage_bottom}]
-}
-set jones_width [expr {([region_area jones_convert] + $blocked_width * $overlap) / $centre_height}]
-if {$jones_width < $blocked_width} {
-    set jones_width [expr {[region_area jones_convert] / ($centre_height - $overlap)}]
-}
-set jones_right [expr {$core_left + $jones_width}]
-dict set bands jones_convert [list $core_left $rotator_top $jones_right [expr {$rotator_top + $centre_height}]]
-dict set bands kalman_tracker [list $jones_right $rotator_top $core_right [expr {$rotator_top + $centre_height}]]
-
-# Size the correlator in the north-east corner
-# It spans from the end of the SRAM row to the east edge, beside the eq_* pins and the SRAM channels.
-set stokes_left [expr {$macro_row_right + $channel}]
-set stokes_height [expr {[region_area stokes_correlator] / ($core_right - $stokes_left)}]
-dict set bands stokes_correlator [list $stokes_left [expr {$core_top - $stokes_height}] $core_right $core_top]
-if {$core_top - $stokes_height < $rotator_top + $centre_height} {
-    puts "Warning: the correlator region overlaps the centre band by [format %.2f [expr {$rotator_top + $centre_height - $core_top + $stokes_height}]] um"
-}
+set planned_lanes [llength [lsearch -all -glob [dict keys $bands] lane*]]
+if {$lanes != $planned_lanes} { error "the netlist has $lanes rotator lanes and the flow settings plan $planned_lanes" }
+set ring_left [lindex [dict get $bands ring_interface] 0]
 
 # Make the regions
 # Each unit's cells are held inside its box, and other cells may still use the room left.
@@ -177,7 +136,7 @@ dict for {unit box} $bands {
             incr members
         }
     }
-    puts [format "Region %-18s %7.2f %7.2f %7.2f %7.2f  %6d cells  planned %.0f%%" $unit {*}$box $members \
+    puts [format "Region %-18s %7.2f %7.2f %7.2f %7.2f  %6d cells  density %.1f%%" $unit {*}$box $members \
         [expr {100.0 * [dict get $unit_area $unit] / (([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1]))}]]
 }
 

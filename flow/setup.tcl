@@ -14,27 +14,38 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 
 # Read the corners
 # LVT maps the logic and SLVT is there for repair. RVT gives the clock gates and the port drivers.
-# Stages that repair hold set corners to {slow fast} before they source this file.
+# Stages that repair hold set corners to {slow fast} before they source this file. The views also use typical.
 if {![info exists corners]} { set corners slow }
 define_corners {*}$corners
 foreach corner $corners {
-    set flavor [dict get {slow SS fast FF} $corner]
+    set flavor [dict get {slow SS typical TT fast FF} $corner]
     foreach group {AO INVBUF OA SEQ SIMPLE} {
         read_liberty -corner $corner [glob $kit_lib/asap7sc7p5t_${group}_LVT_${flavor}_nldm_*]
         read_liberty -corner $corner [glob $kit_lib/asap7sc7p5t_${group}_SLVT_${flavor}_nldm_*]
     }
     read_liberty -corner $corner [glob $kit_lib/asap7sc7p5t_SEQ_RVT_${flavor}_nldm_*]
     read_liberty -corner $corner [glob $kit_lib/asap7sc7p5t_INVBUF_RVT_${flavor}_nldm_*]
-    # The SRAM has a typical view only, used at both corners with the derate of the constraints
+    # The SRAM has a typical view only, used at every corner with the derate of the constraints
     read_liberty -corner $corner $kit_lib/fakeregfile_128x64.lib
 }
 
+# Read the flow settings
+set flow_settings [dict create]
+set file [open flow/config.mk]
+foreach line [split [read $file] \n] {
+    if {[regexp {^([A-Z0-9_]+)\s*=\s*(.*?)\s*$} $line -> name value]} { dict set flow_settings $name $value }
+}
+close $file
+proc setting {name} {
+    if {![dict exists $::flow_settings $name]} { error "flow setting $name is missing" }
+    dict get $::flow_settings $name
+}
+
 # Shared settings
-set utilization 0.54
 set aspect 1.2
 set channel 6.0
 set site asap7sc7p5t
-set signal_layers M2-M7
+set signal_layers [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
 
 # Bar cells that repair must not take
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDF* ICG* *_ASAP7_75t_R}
