@@ -75,16 +75,38 @@ gds: $(BUILD)/final.gds
 # The constraints of each mode, the netlist and the abstract come from one session each,
 # and the timing model and parasitics of each corner from a session of their own.
 VIEWS := $(BUILD)/views
-$(BUILD)/views.sum: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl constraints/shift.sdc
+$(BUILD)/views.sum: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/views_timing.tcl constraints/shift.sdc
 $(VIEWS)/$(TOP).lef: $(BUILD)/views.sum
 	@mkdir -p $(VIEWS)
-	for view in func shift slow fast; do \
+	for view in func shift slow typical fast; do \
 		echo "writing the $$view views"; \
 		VIEW=$$view $(LAYOUT) flow/views.tcl > $(VIEWS)/$$view.log 2>&1 || { tail -20 $(VIEWS)/$$view.log; exit 1; }; \
+		grep -E '^(insertion|  SRAM|database|derated) ' $(VIEWS)/$$view.log || true; \
 	done
 	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
 views: $(VIEWS)/$(TOP).lef
 	ls -l $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_*.lib $(VIEWS)/$(TOP)_*.spef $(VIEWS)/$(TOP)_*.sdc
+
+# Read each view back in a fresh session: the abstract alone, the netlist with each corner's SPEF and a mode's
+# constraints, and each corner's Liberty against flat timing at the ports, whose session must come first.
+# The read-back must also fail on each damaged view kept under tests/cases (views_PART_*.tcl).
+.PHONY: views-readback
+READBACK_RUNS := lef netlist:slow:func netlist:typical:func netlist:fast:func netlist:slow:shift \
+	ports:slow model:slow ports:typical model:typical ports:fast model:fast
+views-readback: $(VIEWS)/$(TOP).lef
+	test -s $(VIEWS)/$(TOP).gds
+	@status=0; for run in $(READBACK_RUNS); do \
+		set -- $$(echo $$run | tr : ' '); log=$(BUILD)/views_check/readback_$$(echo $$run | tr : _).log; \
+		READBACK=$$1 READBACK_CORNER=$${2:-slow} READBACK_MODE=$${3:-func} $(LAYOUT) flow/views_readback.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(pass|FAIL|LEF|  pins|  VDD|  VSS|  obstructions|netlist|model|insertion|Views readback)' $$log; \
+		grep -qE '^Views readback: (PASS|FAIL)' $$log || { echo "stopped without a verdict"; tail -5 $$log; status=1; }; \
+	done; test $$status -eq 0
+	for case in tests/cases/views_*.tcl; do \
+		part=$$(basename $$case .tcl | cut -d_ -f2); log=$(BUILD)/views_check/readback_case.log; \
+		VIEWS_CASE=$$case READBACK=$$part $(LAYOUT) flow/views_readback.tcl > $$log 2>&1 && { echo "$$case was not caught"; exit 1; }; \
+		grep -q '^Views readback: FAIL' $$log || { echo "$$case stopped without a verdict"; tail -5 $$log; exit 1; }; \
+		grep -E '^FAIL ' $$log; echo "$$case caught"; \
+	done
 
 # Clock insertion and skew, after the tree and on the final layout
 # The report must also fail on each case of tightened limits kept under tests/cases.
