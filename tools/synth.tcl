@@ -39,7 +39,12 @@ set_keep_hierarchy -all -across
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
 # Read the design and the functional constraints
-read_rtl -top $top -include rtl {*}$sources
+# LANES in the environment sets the lane count of a trial build, and the built block keeps the RTL's.
+set parameters {}
+if {[info exists ::env(LANES)]} {
+    lappend parameters -parameter LANES=$::env(LANES)
+}
+read_rtl -top $top -include rtl {*}$parameters {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
