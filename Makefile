@@ -156,3 +156,10 @@ check-floorplan: $(BUILD)/scan_stitch.odb
 		FLOORPLAN_CASE=$$case $(LAYOUT) flow/check_floorplan.tcl > $(BUILD)/check_floorplan_case.log 2>&1 && { echo "$$case was not caught"; exit 1; }; \
 		grep -E '^FAIL|Floorplan check' $(BUILD)/check_floorplan_case.log; echo "$$case caught"; \
 	done
+
+# Benches at four and five lanes against the model's sets, written at run time
+# The sign-off configuration stays at three lanes, so these runs stand apart from it.
+.PHONY: lanes
+LANES_BUILD ?= build/lanes
+lanes:
+	LANES_BUILD=$(LANES_BUILD) bash tests/lanes/run_lanes.sh

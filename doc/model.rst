@@ -26,6 +26,12 @@ Command                                                Result
 ``scenarios.py`` takes ``--only TEXT`` to run the scenarios whose name
 contains TEXT. A scenario of 20,000 cycles takes about 12 s.
 
+Both scripts take ``--lanes 4`` or ``--lanes 5`` to model the block at
+another lane count. ``vectors.py`` then needs ``--out``, because
+``tests/cases/`` holds the sets of the built block at three lanes. The
+testbench reads such sets with ``+cases``, as its guide describes under
+Four and five lanes. All the sets of one lane count take about 35 s.
+
 Structure
 ---------
 
@@ -121,6 +127,9 @@ is a fixed delay of E cycles with an identity matrix and hard decisions. A
 sample is on time when its index, counted over the valid cycles since core
 reset, is even, so an output cycle holds two on-time samples (lanes 0 and
 2) or one (lane 1) in turn when LANES is 3.
+At four lanes every output cycle holds lanes 0 and 2. At five lanes it
+holds lanes 0, 2 and 4 or lanes 1 and 3 in turn, and the equalizer returns
+only the first two of three.
 
 * Each component of an on-time output sample is decided to 96 if it is 64
   or more, to 32 if it is 0 or more, to -32 if it is -64 or more, and to

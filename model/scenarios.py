@@ -5,7 +5,7 @@ import argparse
 import math
 import sys
 import time
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -179,10 +179,11 @@ class Scenario:
     event_cycle: int = 0
     noise: float = 3.0
     seed: int = 1
+    lanes: int = LANES
 
 
 def equalizer_for(scenario):
-    return Equalizer(scenario.delay - PIPELINE, scenario.odd)
+    return Equalizer(scenario.delay - PIPELINE, scenario.odd, scenario.lanes)
 
 
 def config_for(scenario, **fields):
@@ -196,11 +197,12 @@ def run(scenario, trace=None):
     angle (mrad Stokes) of every cycle's input sample."""
     valid = [1 if scenario.in_gate is None else int(scenario.in_gate(cycle))
              for cycle in range(scenario.cycles)]
-    inputs = received_samples(scenario.fiber, scenario.cycles, scenario.noise, scenario.seed, valid)
+    inputs = received_samples(scenario.fiber, scenario.cycles, scenario.noise, scenario.seed, valid,
+                              scenario.lanes)
     equalizer = equalizer_for(scenario)
     config = config_for(scenario)
     reset_config = model.Config()
-    block = model.Block(LANES)
+    block = model.Block(scenario.lanes)
     block.reset(reset_config)
     angles = []
     residual = []
@@ -330,6 +332,7 @@ def main():
     parser = argparse.ArgumentParser(description="Closed-loop scenarios of the model")
     parser.add_argument("--only", help="run the scenarios whose name contains this text")
     parser.add_argument("--quick", action="store_true", help="shorter runs")
+    parser.add_argument("--lanes", type=int, default=LANES, choices=(3, 4, 5), help="lane count")
     arguments = parser.parse_args()
 
     rows = []
@@ -337,6 +340,7 @@ def main():
     for scenario in scenario_list(arguments.quick):
         if arguments.only and arguments.only not in scenario.name:
             continue
+        scenario = replace(scenario, lanes=arguments.lanes)
         began = time.time()
         residual, _ = run(scenario)
         settle, floor, worst = summarize(scenario, residual)

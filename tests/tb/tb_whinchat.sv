@@ -2,7 +2,12 @@
 
 module tb_whinchat;
 
+  // Lane count of the sign-off bench, or the one that TB_LANES gives
+`ifdef TB_LANES
+  localparam int LANES = `TB_LANES;
+`else
   localparam int LANES = 3;
+`endif
   localparam int IN_BITS = 28 * LANES;
   localparam int OUT_BITS = 32 * LANES;
   localparam int MAX_CYCLES = 20000;
@@ -59,7 +64,12 @@ module tb_whinchat;
   logic [7:0]          scan_in = '0;
   logic [7:0]          scan_out;
 
+  // A netlist has no LANES parameter, so the sign-off bench sets none
+`ifdef TB_LANES
+  whinchat_sopt #(.LANES(LANES)) dut (
+`else
   whinchat_sopt dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),
@@ -189,7 +199,10 @@ module tb_whinchat;
 
   task automatic load_set(input string name);
     string base;
-    base = {"tests/cases/", name};
+    string folder;
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases";
+    base = {folder, "/", name};
     set_name = name;
     for (int index = 0; index < 16; index++)
       set_config[index] = '0;
