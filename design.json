@@ -40,7 +40,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=core_reset", "+test=ring_reset",
                  "+test=registers", "+test=step", "+test=long_delay", "+test=angles",
-                 "+test=odd_delay", "+test=windows"]
+                 "+test=odd_delay", "+test=windows", "+test=core_copy"]
   },
   "spec": "doc/plan.rst",
   "model": "model/whinchat.py",

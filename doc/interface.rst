@@ -144,7 +144,10 @@ After a write, the core copy holds the new value no later than 6
 L + 3, that is 28 ns. The same bound holds after the release of either
 reset, counted from the cycle in which that domain's units leave reset.
 The bound contains one extra cycle of each clock for a synchronizer that
-resolves late. The unit test measured 23.4 ns at most.
+resolves late. The unit test measured 23.4 ns at most. The copy never changes
+before the third ``core_clk`` edge after the ``ring_clk`` edge that ends
+cycle L + 3, because the request passes two synchronizer flops before the
+load.
 
 STATUS crosses the other way with the same scheme. The core holds a
 snapshot stable and toggles, and the ring side loads its copy. A STATUS

@@ -868,6 +868,136 @@ module tb_whinchat;
     own_returns = 1'b0;
   endtask
 
+  // Start time of each cycle, and the core cycle in progress at each ring edge
+  localparam int EDGE_HISTORY = 1024;
+
+  realtime ring_start_time [0:EDGE_HISTORY-1];
+  longint  ring_start_core [0:EDGE_HISTORY-1];
+  realtime core_start_time [0:EDGE_HISTORY-1];
+
+  always @(posedge ring_clk) begin
+    ring_start_time[(ring_cycle + 1) % EDGE_HISTORY] = $realtime;
+    ring_start_core[(ring_cycle + 1) % EDGE_HISTORY] = core_cycle;
+  end
+
+  always @(posedge core_clk) core_start_time[(core_cycle + 1) % EDGE_HISTORY] = $realtime;
+
+  // Core copy timing. BYPASS identity is set and cleared at successive
+  // phases of the copy round while hold keeps a rotated matrix, and the
+  // first output that shows each write gives the core cycle in which the
+  // copy changed. The copy can change no earlier than the third core edge
+  // after the ring edge that ends cycle L + 3 (two synchronizer flops, then
+  // the load), and no later than the bound after the start of L + 3.
+  localparam int COPY_TRIALS = 16;
+  localparam int COPY_STRIDE_RING_CYCLES = 29;
+  localparam int COPY_SYNC_EDGES = 3;
+  localparam int COPY_BOUND_RING_CYCLES = 6;
+  localparam int COPY_BOUND_CORE_CYCLES = 4;
+  localparam int COPY_WATCH_CYCLES = 200;
+
+  // The coefficient register takes the copy's identity at the end of the
+  // copy's first cycle c and the broadcast at the end of c + 1, which the
+  // sample at the pins in cycle c meets, so that sample is the first to show it
+  localparam int IDENTITY_TO_OUTPUT = ROTATOR_LATENCY;
+
+  logic [OUT_BITS-1:0] held_rotation;
+
+  task automatic copy_trial(input int trial, input logic identity);
+    logic [OUT_BITS-1:0] old_output;
+    logic [OUT_BITS-1:0] new_output;
+    longint shown;
+    longint last_byte;
+    longint copy_cycle;
+    longint taken_core;
+    realtime landed;
+    realtime loaded;
+    realtime bound;
+    old_output = identity ? held_rotation : doubled(LATENCY_SAMPLE);
+    new_output = identity ? doubled(LATENCY_SAMPLE) : held_rotation;
+    shown = -1;
+
+    // Write hold with or without identity, and watch the output meanwhile
+    fork
+      ring_write(REG_BYPASS, {37'd0, 1'b0, 1'b1, identity});
+      begin
+        for (int cycle = 0; cycle < COPY_WATCH_CYCLES && shown < 0; cycle++) begin
+          @(negedge core_clk);
+          if (out_data === new_output)
+            shown = core_cycle;
+          else if (out_data !== old_output) begin
+            fail($sformatf("core copy trial %0d: output %h is neither the held rotation nor twice the input",
+                           trial, out_data));
+            break;
+          end
+        end
+      end
+    join
+    last_byte = sent_start + 1 + register_length(REG_BYPASS);
+    if (shown < 0) begin
+      fail($sformatf("core copy trial %0d: BYPASS identity %0d never reached the output", trial, identity));
+      return;
+    end
+    while (ring_cycle < last_byte + 4)
+      @(negedge ring_clk);
+
+    copy_cycle = shown - IDENTITY_TO_OUTPUT;
+    taken_core = ring_start_core[(last_byte + 4) % EDGE_HISTORY];
+    landed = ring_start_time[(last_byte + 3) % EDGE_HISTORY];
+    loaded = core_start_time[copy_cycle % EDGE_HISTORY];
+    bound = landed + COPY_BOUND_RING_CYCLES * RING_PERIOD_NS + COPY_BOUND_CORE_CYCLES * period_ns;
+    $display("core copy: trial %0d, identity %0d, last byte in ring cycle %0d, copy changed %0d core edges after the end of L + 3, %0.1f ns after its start",
+             trial, identity, last_byte, copy_cycle - taken_core, loaded - landed);
+    if (copy_cycle - taken_core < COPY_SYNC_EDGES)
+      fail($sformatf("core copy trial %0d: copy changed %0d core edges after the ring edge that ends L + 3, at least %0d expected",
+                     trial, copy_cycle - taken_core, COPY_SYNC_EDGES));
+    if (loaded > bound)
+      fail($sformatf("core copy trial %0d: copy changed %0.1f ns after the start of L + 3, bound %0.1f ns",
+                     trial, loaded - landed, bound - landed));
+  endtask
+
+  task automatic check_core_copy();
+    longint anchor;
+    config_q = 20'h00010;
+    config_r = 20'h10000;
+    config_window = 2'd0;
+    config_track = 1'b1;
+    config_delay = 11'd64;
+    config_slot = 1'b0;
+    config_bypass = 3'b000;
+    set_name = "core_copy";
+    write_configuration();
+
+    // Turn the angles with one correcting pair, then freeze them with hold
+    own_returns = 1'b1;
+    latency_restart(0, LATENCY_SAMPLE);
+    repeat (184) @(negedge core_clk);
+    own_eq_valid <= 1'b1;
+    own_eq_data <= {32'd0, 32'h0000007F};
+    @(negedge core_clk);
+    own_eq_valid <= 1'b0;
+    own_eq_data <= '0;
+    repeat (100) @(negedge core_clk);
+    ring_write(REG_BYPASS, 40'b010);
+    wait_shadow();
+    held_rotation = out_data;
+    if (held_rotation === doubled(LATENCY_SAMPLE)) begin
+      fail("no rotated matrix held to show the identity");
+      return;
+    end
+
+    // Space the writes by a prime number of ring cycles, so that they land on every phase of the round
+    anchor = ring_cycle;
+    for (int trial = 0; trial < COPY_TRIALS; trial++) begin
+      if (ring_cycle > anchor + trial * COPY_STRIDE_RING_CYCLES)
+        fail($sformatf("core copy trial %0d started late", trial));
+      while (ring_cycle < anchor + trial * COPY_STRIDE_RING_CYCLES)
+        @(negedge ring_clk);
+      copy_trial(trial, trial % 2 == 0);
+    end
+    $display("core copy: %0d writes timed at the output", COPY_TRIALS);
+    own_returns = 1'b0;
+  endtask
+
   // Throughput at the pins over the steady part of the set
   task automatic measure_throughput(input int first_line);
     realtime start_time;
@@ -1156,6 +1286,9 @@ module tb_whinchat;
         measure_latency();
         check_saturation();
         check_reset_in_flight();
+      end
+      "core_copy": begin
+        check_core_copy();
       end
       "core_reset": begin
         start_set("delay_1024");
