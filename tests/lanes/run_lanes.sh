@@ -9,7 +9,7 @@ lane_counts=${LANE_COUNTS:-4 5}
 bad_case=tests/cases/lanes_out_digit.sed
 
 # Runs of the sign-off bench that were seen to pass at four and five lanes
-runs=(workload latency core_reset ring_reset registers step long_delay angles odd_delay windows)
+runs=(workload latency core_reset ring_reset registers step long_delay angles odd_delay windows core_copy)
 
 # Read the sign-off bench's files from design.json
 read -r top sources < <(python3 -c "
