@@ -130,7 +130,7 @@ picture: $(BUILD)/place_detail.def $(BUILD)/final.def
 	magick $(BUILD)/place_detail.png $(BUILD)/final.png +append -colors 16 PNG8:doc/layout.png
 	ls -l doc/layout.png
 
-# Sign-off of the whole block and the project's own checks
+# Sign-off of the whole block, the project's own checks and the read-back of the views
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT ?= build/signoff_full
 SIGNOFF_ARGS ?=
@@ -141,6 +141,7 @@ own-checks:
 signoff: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views-readback || status=1; \
 	exit $$status
 
 # Flow of the continuous integration, through global placement and stitching
