@@ -1,0 +1,214 @@
+Whinchat-SOPT integration notes
+===============================
+
+Whinchat-SOPT is delivered as a hard block for the coherent DSP, one
+instance for each digital subcarrier. It is built with three lanes, runs
+its sample path on ``core_clk`` at 1.0 GHz and its register ring on
+``ring_clk`` at 250 MHz, and holds four SRAM macros. You place it as a
+black box from the views below and connect it by abutment or routing on
+M4 to M7. Every figure here names the run that produced it. The release
+run is ``make signoff`` followed by the release sign-off in a clean clone
+of commit ``b262ee3``, and its views are the ones that ``make views``
+writes from that run's final database.
+
+Views
+-----
+
+``make views`` writes the views into ``build/whinchat_sopt/views`` and
+``make views-readback`` reads each one back in a fresh session of the
+layout tool, as the run record "Hand-off views read back" describes.
+
+============================  ========================================================
+File                          Content
+============================  ========================================================
+``whinchat_sopt.gds``         merged layout, the SRAM macros as empty black boxes
+``whinchat_sopt.lef``         abstract: size of the die, signal pins on their edges,
+                              VDD and VSS on M9, obstructions over the die on M1 to M9
+``whinchat_sopt.v``           final netlist, with fill and tap cells
+``whinchat_sopt_*.lib``       timing model at the slow, typical and fast corners
+``whinchat_sopt_*.spef``      parasitics of the final layout for each corner
+``whinchat_sopt_func.sdc``    functional constraints, written on the final tree
+``whinchat_sopt_shift.sdc``   scan shift constraints, written on the final tree
+============================  ========================================================
+
+The loop latency of the release run stands in ``runs/loop_latency.txt``
+with the commit that gave it. It is 21 core cycles from the last counted
+pair of a window on ``eq_data`` to the first output that carries its
+correction, against the specification's 24.
+
+The kit has no layout for the SRAM (``fakeregfile_128x64``), so the GDS
+holds the macros as empty cells of that name and you must merge the
+memory's own layout at the top. The SRAM's Liberty is typical only. Every
+figure that rests on it (the memory's own paths, its power and the drop at
+its pins) is an estimate, and the constraints derate its cells by 10%
+early and late to cover the other corners.
+
+The timing models hold the 5% OCV derates of the constraints in their
+delay arcs and checks. Do not derate the block's instance again at the
+top. The models were written without the driving cells of the
+constraints, so your own drivers take their place. The three SPEF files
+hold the same extraction, because the kit has one set of RC rules.
+
+Outline and pins
+----------------
+
+The die is 144.396 x 120.690 um (17,427 um2) with the origin at its
+lower-left corner, and the core is inset by 1.08 um on every side. Pins
+are placed on the die edge:
+
+=========  =====================================================  ======================
+Edge       Pins                                                   Layers
+=========  =====================================================  ======================
+west       ``in_data``, ``in_valid``, each lane at its own band   M4 (52), M6 (33)
+east       ``out_data``, ``out_valid`` in the lower two thirds,   M4 (99), M6 (63)
+           ``eq_data``, ``eq_valid`` in the upper third
+south      ``core_clk`` and ``core_rst_n`` at the west end,       M5 (25), M7 (15)
+           scan and test pins, then the ring pins to the east
+=========  =====================================================  ======================
+
+Lane 0 enters and leaves at the top of the rotator bands and lane 2 at the
+bottom, so the DSP's lane order runs from north to south on both edges.
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V, with VSS. Its pins are the M9
+straps of an M8 and M9 mesh at a pitch of 8.1 um, each strap 2.0 um wide.
+The static drop figure assumes bumps on those straps, 48.6 um apart from
+west to east and 45 um from south to north, nine for each net:
+
+=====  =========================================================
+Net    Supply points on M9 (x, y in um)
+=====  =========================================================
+VDD    x = 22.48, 71.08 and 119.68, each at y = 15.0, 60.0 and 105.0
+VSS    x = 19.28, 67.88 and 116.48, each at y = 15.0, 60.0 and 105.0
+=====  =========================================================
+
+The drop figure below holds for supply fed at exactly these points. If
+the parent's bumps or straps feed the block elsewhere, you should run the
+drop analysis again at the top.
+
+=============================================  =================
+Figure (release run)                           Value
+=============================================  =================
+power at the typical corner, workload          34.9 mW
+static drop, worst rail                        1.61% (VSS), 1.39% (VDD)
+=============================================  =================
+
+The power figure comes from the activity of the testbench's sustained
+workload. Of it, 14.6 mW is the four SRAMs, their typical Liberty's own
+power with the specification's 2 mW added for each, which makes both the
+total and the drop estimates. Leakage is 0.66 mW of the total.
+
+Clocks
+------
+
+``core_clk`` enters at the south-west corner and ``ring_clk`` on the south
+edge. The clocks are asynchronous to each other and every crossing between
+them is a handshake inside the block, so the parent needs no relation
+between them. Balance the parent's tree against the insertion delays
+below, the earliest and the latest arrival of the rising edge over the
+6,100 clock pins of ``core_clk`` (registers and SRAMs) and the 252 of
+``ring_clk``. They run from the block's clock pin, without the
+constraints' driving cell, and include the derates. The timing models'
+clock tree arcs give the same figures. With the ``BUFx8_ASAP7_75t_R``
+driver of the constraints, the latest ``core_clk`` arrival is 214.3 ps at
+the slow corner and 139.9 ps at the fast one.
+
+=======  =====================  =====================  =====================
+Corner   ``core_clk``           SRAM clock pins        ``ring_clk``
+=======  =====================  =====================  =====================
+slow     148.9 to 200.6 ps      148.9 to 196.4 ps      78.8 to 98.5 ps
+typical  117.7 to 156.7 ps      118.9 to 153.1 ps      62.2 to 77.1 ps
+fast     100.5 to 134.4 ps      103.3 to 130.4 ps      53.4 to 65.9 ps
+=======  =====================  =====================  =====================
+
+Port budgets
+------------
+
+The block was timed with the budgets below, as external input and output
+delays against the mean clock arrival at the block's port registers, so
+the budgets hold at the pins whatever the tree inside. Every input was
+driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF, and
+the clock pins by a ``BUFx8_ASAP7_75t_R``. Your side must meet them:
+
+==============================  ==========  ================================  =================
+Ports                           Clock       Block's budget at the pin         Your side
+==============================  ==========  ================================  =================
+``in_data``, ``in_valid``       core_clk    arrives by 0.4 ns, held 0 ns      at most 0.4 ns
+``eq_data``, ``eq_valid``       core_clk    arrives by 0.5 ns, held 0 ns      at most 0.5 ns
+``out_data``, ``out_valid``     core_clk    leaves 0.35 ns before the edge    at most 0.35 ns
+``ring_in_*``                   ring_clk    arrives by 1.6 ns, held 0 ns      at most 1.6 ns
+``ring_out_*``                  ring_clk    leaves 1.6 ns before the edge     at most 1.6 ns
+``core_rst_n``, ``ring_rst_n``  none        asynchronous, synchronized        any
+``scan_*``, ``test_mode``       shift only  4.0 ns in and out at 10 ns        at most 4.0 ns
+==============================  ==========  ================================  =================
+
+In the functional mode you must hold ``scan_en`` and ``test_mode`` low and
+may leave ``scan_in`` low. The release run met every budget with a worst
+setup slack of +38.0 ps and a worst hold slack of +7.9 ps over both modes
+and all three corners.
+
+Resets and the first transfer
+-----------------------------
+
+Each reset pin is active low, asynchronous at the pin and synchronized in
+its own domain by two flops, so you can assert and release either one at
+any time. Each domain resets alone. A core reset leaves the registers and
+the ring untouched, and a ring reset leaves the sample path running. With
+f the first cycle in which the pin is low and r the first in which it is
+high again, both in the clock of the port:
+
+* The port gates close from cycle f + 3 and open from cycle r + 4.
+* The first sample accepted after a core reset is the one at the pins in
+  cycle r + 4, and it leaves on ``out_data`` with ``out_valid`` in cycle
+  r + 9.
+* After a ring reset, ``ring_in_frame`` must be low for one cycle in r + 4
+  or later before the first frame, whose first byte is accepted at the
+  earliest in cycle r + 5.
+
+The Whinchat-SOPT interface, section Resets, gives the full table, and
+its section Registers the reset values.
+
+Register ring
+-------------
+
+The registers are reached through a daisy-chained byte ring on the south
+edge. Every byte that enters on ``ring_in_data`` leaves on ``ring_out_data``
+two ``ring_clk`` cycles later, with the hop count decremented. A write reaches the core's copy of
+the registers within 28 ns of the register's own update. The frame format,
+the register map and the rules for requests that meet are given in the Whinchat-SOPT
+interface, sections Registers, Ring frames and Requests that meet.
+
+Test
+----
+
+The block has eight scan chains of the kit's scan flops. The chains are
+stitched by location after placement. Seven run on ``core_clk`` and one on
+``ring_clk``, and no chain crosses between the clocks:
+
+=========  ==========  ==========
+Chain      Clock       Flops
+=========  ==========  ==========
+0 to 6     core_clk    870 each
+7          ring_clk    250
+=========  ==========  ==========
+
+To shift, hold ``scan_en`` and ``test_mode`` high and clock both clocks at
+the shift mode's 10 ns period, which the constraints of the shift mode time
+with 4.0 ns budgets at the scan pins. ``scan_en`` opens every clock gate.
+``test_mode`` makes each reset pin drive its domain's reset directly, so
+the tester controls both resets. The kit's scan flop has only an inverting
+output, so a chain inverts its data at every flop, and a chain of odd
+length returns its pattern inverted. ``scan_out`` is ``scan_en`` AND the
+chain's tail, so it stays low in the functional mode.
+
+Lane count
+----------
+
+The block is built with LANES = 3 (1.5 GBd), and every view above is of
+that configuration. The specification accepts 3 to 5 lanes. At four and
+five lanes the testbench runs bit-exact with the model and the RTL
+synthesizes (run record "Lane count from the first synthesis"), but neither has been placed, routed
+or signed off. A change of lane count changes the ports ``in_data`` and
+``out_data`` and needs a new floorplan.
