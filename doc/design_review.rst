@@ -163,8 +163,10 @@ Second review
      - The plan states the stored symbol for every LANES value (the first
        on-time sample of the cycle), how the symbol-phase bit starts and
        moves, and that the selected slot must carry the stored symbol.
-     - every bench run, since the first synthesis set LANES to 3
-     - three lanes built and tested; five lanes elaborate but are not simulated
+     - every bench run, since the first synthesis set LANES to 3; ``make lanes``
+       at four and five lanes
+     - three lanes built and tested; four and five lanes pass every bench
+       run bit-exact with the model and synthesize, but are not laid out
    * - S5
      - An asynchronously asserted reset gates ``out_valid`` inside the
        equalizer's setup window, and on release the ports open before the
@@ -184,3 +186,54 @@ Second review
      - model and testbench run of a long hold with a nonzero residual,
        then release
      - passes for hold: bench ``step``; clear in flight is checked only by properties
+
+Third review
+------------
+
+These findings come from a reading of the signed-off project at commit
+``111e8be``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - T1
+     - Three mutants survive, and the testbench document does not name them.
+     - moderate
+     - A bench run times register writes at the outputs against the
+       handshake's earliest cycle and the 28 ns bound. The testbench
+       document lists each survivor with the run that catches it or the
+       argument why no port shows it.
+     - bench ``core_copy``; mutant check of the sign-off
+     - mutant 17 caught; 106 and 108 stay survivors, with their arguments
+   * - T2
+     - The overview lists Liberty at three corners, but the views stage
+       writes the slow and fast corners only.
+     - moderate
+     - The views stage writes Liberty and SPEF at the slow, typical and
+       fast corners, and each view is read back. The read-back found the
+       timing model written without wires and its delay arcs without the
+       derates, and both are fixed.
+     - ``make views-readback``, also in ``make signoff``
+     - passes, largest Liberty difference 0.53 ps at the ports
+   * - T3
+     - The targets table says "sign-off" or "own script" where a figure
+       needs the run that gave it.
+     - minor
+     - Every figure in the overview names its run and commit.
+     - the overview's targets table
+     - fixed
+   * - T4
+     - The floorplan derives the outline from the netlist on every run.
+     - moderate
+     - Die, core and unit regions stand in the flow settings, and the
+       locked limits hold the die area.
+     - floorplan check and own outline script, with a moved outline kept
+       as a bad input; sign-off goal ``die_area_um2``
+     - passes
