@@ -78,7 +78,8 @@ Adr  Name      Bytes  Fields                                       Reset
 0    NOISE     5      ``r`` [39:20], ``q`` [19:0], unsigned Q4.16  r 0x40000, q 0x00001
 1    WINDOW    1      tracking enable [2], length code [1:0]       0x04
 2    DELAY     2      ``RETURN_SLOT`` [11], D [10:0]               0x0040
-3    BYPASS    1      clear [2], hold [1], identity [0]            0x00
+3    BYPASS    1      limit clear [3], clear [2], hold [1],        0x00
+                      identity [0]
 4    STATUS    2      read only, see below                         0x0000
 5-7  reserved  1      read as 0, writes are ignored
 ===  ========  =====  ===========================================  ==============
@@ -88,8 +89,10 @@ as written and clamped to 64 to 1,024 where it is used. Length code 0, 1 and
 2 select windows of 16, 32 and 64 pairs, and code 3 is 16. A ``r`` below 1.0
 counts as 1.0.
 
-STATUS holds the valid count of the last window [15:8], tracking enabled
-[1] and pairs enabled [0]. Bits 7 to 2 are 0.
+STATUS holds the valid count of the last window [15:8], the tracking limit
+[2], tracking enabled [1] and pairs enabled [0]. Bits 7 to 3 are 0. The
+tracking limit and limit clear exist from release 1.1. In release 1.0
+BYPASS bit 3 reads 0 and ignores writes, and STATUS bit 2 is 0.
 
 Ring frames
 -----------
@@ -153,6 +156,50 @@ STATUS crosses the other way with the same scheme. The core holds a
 snapshot stable and toggles, and the ring side loads its copy. A STATUS
 read returns a value that the core held at most 12 ``ring_clk`` cycles
 earlier.
+
+Tracking limit
+--------------
+
+The tracking limit is sticky. It sets in the core cycle in which the angle
+registers take a correction that was scaled with a saturated secant or
+tangent entry (angle 2 near 90 degrees Stokes) from a window with at least
+one counted pair. It clears only by a core reset or while the core copy
+has ``limit clear`` set, and it stays 0 in every cycle after the core copy
+takes ``limit clear`` = 1 until the cycle after the copy takes 0 again.
+Software re-arms it by writing ``limit clear`` 1 and then 0, which touches
+neither the angles nor the traffic. What a ring read of STATUS returns
+follows from the crossing bound above (12 ``ring_clk`` cycles) and the
+core copy bound (28 ns, 7 ``ring_clk`` cycles):
+
+=============================  ================================================================
+Case                           Bit 2 of a STATUS read
+=============================  ================================================================
+read that meets a set          0 or 1 if the command byte is sampled within 12 ``ring_clk``
+                               cycles of the core cycle in which the flag sets, and 1 from
+                               then on until it is cleared
+``limit clear`` written 1      0 in every read whose command byte is sampled in cycle L + 23
+in cycle L                     or later while the bit stays 1
+``limit clear`` written 0      the flag as the core has it, from cycle L + 23 on; it sets
+in cycle L                     again only with the next saturated correction taken
+hold or clear set              unchanged: no correction is taken, so the flag neither sets
+                               nor clears; a correction that hold or clear drops in its last
+                               cycle does not set it either
+tracking disabled              unchanged, since no correction is taken; a correction already
+                               in its register when the copy changes is still taken by the
+                               angles and sets the flag if it is marked
+window without a pair          unchanged: its correction is not taken
+core reset alone               the core's flag is 0 from the first cycle of the units' reset;
+                               a read whose command byte is sampled up to 12 ``ring_clk``
+                               cycles after the units leave reset may still return the value
+                               from before the reset, and every later one returns 0 until a
+                               new saturated correction is taken
+ring reset alone               0 from the ring copy's reset; a read whose command byte is
+                               sampled up to 12 ``ring_clk`` cycles after the ring's units
+                               leave reset returns 0 or the core's flag, and every later one
+                               the core's flag, which the ring reset does not touch (the core
+                               copy of ``limit clear`` follows the BYPASS reset value 0, so a
+                               flag held at 0 by it is re-armed)
+=============================  ================================================================
 
 Requests that meet
 ------------------

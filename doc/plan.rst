@@ -285,6 +285,29 @@ flight. The angle add is the block's one-cycle loop: nothing lies between
 the angle register and the table stage, and the loop has no timing
 exception.
 
+Tracking limit (release 1.1). Near angle 2 = 90 degrees Stokes the
+secant and tangent entries saturate at 8,191, so the corrections lose
+their scale there and a fast rotation about a general axis can lose lock.
+From release 1.1 the tracker flags this in STATUS bit 2 (``limit``). A
+saturated mark is registered beside the scaled residual in cycle 8 when the
+window's folded ``n2(G2)`` index reads a saturated SEC or TAN entry (a
+secant or tangent register at +8,191 or -8,191). The mark travels beside
+the innovation and the gain products, and enters a register beside the
+correction in cycle 11 only when that correction is taken, that is, from a
+window with a counted pair, with tracking enabled and neither hold nor
+clear set. The flag sets in cycle 12, in the cycle the angle register takes
+the correction, under that register's own enable:
+
+``limit <= (reset | limit clear) ? 0 : (marked & ~hold & ~clear) ? 1 : limit``
+
+A correction that hold or clear drops on its way therefore never sets the
+flag. The flag is sticky. BYPASS bit 3 (``limit clear``) holds it at 0
+while it is 1, and a core reset clears it. BYPASS clear does not touch it,
+so software can re-arm the flag while tracking goes on. ``limit clear``
+reaches the core with the register copy and ``limit`` reaches the ring with
+STATUS, so a read returns it with the same latency as the valid count.
+Both bits exist from release 1.1, which adds them to release 1.0 by ECO.
+
 Gain recursion. The recursion does not depend on data, except for one bit
 (whether the window had a counted pair). It takes q, r, D and N through a
 register of its own, so these reach the recursion one cycle after the
