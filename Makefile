@@ -7,7 +7,12 @@ RTL := $(sort $(wildcard rtl/*.sv))
 HEADERS := $(sort $(wildcard rtl/*.svh))
 
 .PHONY: synth floorplan place cts route final gds views signoff own-checks check-clock picture ci-flow equivalence check-floorplan FORCE
+.PHONY: eco-sources eco-synth eco eco-equivalence eco-gds eco-views eco-views-readback eco-own-checks eco-signoff eco-picture
 .DELETE_ON_ERROR:
+
+# Copy of the sources with ECO 1 applied, and its layout
+ECO := build/$(TOP)_eco1
+ECO_BUILD := $(ECO)/build/$(TOP)
 
 include tools/tools.mk
 
@@ -90,10 +95,12 @@ views: $(VIEWS)/$(TOP).lef
 # Read each view back in a fresh session: the abstract alone, the netlist with each corner's SPEF and a mode's
 # constraints, and each corner's Liberty against flat timing at the ports, whose session must come first.
 # The read-back must also fail on each damaged view kept under tests/cases (views_PART_*.tcl).
-.PHONY: views-readback
+.PHONY: views-readback views-readback-only
 READBACK_RUNS := lef netlist:slow:func netlist:typical:func netlist:fast:func netlist:slow:shift \
 	ports:slow model:slow ports:typical model:typical ports:fast model:fast
 views-readback: $(VIEWS)/$(TOP).lef
+	$(MAKE) --no-print-directory views-readback-only
+views-readback-only:
 	test -s $(VIEWS)/$(TOP).gds
 	@status=0; for run in $(READBACK_RUNS); do \
 		set -- $$(echo $$run | tr : ' '); log=$(BUILD)/views_check/readback_$$(echo $$run | tr : _).log; \
@@ -130,6 +137,97 @@ picture: $(BUILD)/place_detail.def $(BUILD)/final.def
 	magick $(BUILD)/place_detail.png $(BUILD)/final.png +append -colors 16 PNG8:doc/layout.png
 	ls -l doc/layout.png
 
+# ECO 1: the tracking-limit flag on the released layout
+# The patches in eco/ are applied to a copy of the sources under build/, which also holds the ECO's layout
+# in build/whinchat_sopt of its own, so that the release's scripts run there unchanged through links.
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_SOURCES := $(RTL) $(HEADERS) design.json $(sort $(wildcard model/*.py)) \
+	$(sort $(shell find tests -type f -not -name '*.pyc' 2>/dev/null))
+
+$(ECO)/sources.sum: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
+	$(stamp)
+$(ECO)/design.json: $(ECO)/sources.sum
+	rm -rf $(ECO)/rtl $(ECO)/model $(ECO)/tests $(ECO)/design.json
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl model tests design.json $(ECO)/
+	for patch in $(ECO_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -p1 --forward --no-backup-if-mismatch -d $(ECO) < $$patch || exit 1; \
+	done
+	for link in flow constraints tools; do ln -sfn $(CURDIR)/$$link $(ECO)/$$link; done
+eco-sources: $(ECO)/design.json
+
+# Synthesize the patched RTL
+# The synthesis script reads the headers from rtl/, so the patches must leave them alone.
+ECO_RTL = $(sort $(wildcard $(ECO)/rtl/*.sv))
+$(ECO_BUILD)/synth.v: $(ECO)/design.json constraints/func.sdc tools/synth.tcl
+	! grep -q '^+++ .*\.svh' $(ECO_PATCHES)
+	$(SYNTHESIS) $(ECO_BUILD) $(ECO_RTL) > $(ECO_BUILD)/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
+	grep -E 'FLOW-040' $(ECO_BUILD)/synth.log
+eco-synth: $(ECO_BUILD)/synth.v
+
+# The same edit on the release's synthesized netlist gives the reference for equivalence
+# Its registers must be exactly those that synthesis of the patched RTL names.
+$(ECO_BUILD)/synth_patched.v: $(BUILD)/synth.v $(ECO_BUILD)/synth.v eco/limit_flag.tcl flow/setup.tcl constraints/func.sdc
+	ECO_MODE=netlist ECO_BUILD=$(ECO_BUILD) $(LAYOUT) eco/limit_flag.tcl > $(ECO_BUILD)/eco_netlist.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/eco_netlist.log; exit 1; }
+	grep -E '^ECO' $(ECO_BUILD)/eco_netlist.log
+	for netlist in $@ $(ECO_BUILD)/synth.v; do \
+		grep -oE '^\s*(DFF|SDF|ICG)[A-Za-z0-9_]* \S+' $$netlist | awk '{ print $$2 }' | sort > $$netlist.registers; \
+	done
+	diff $@.registers $(ECO_BUILD)/synth.v.registers && echo "registers: $$(wc -l < $@.registers), the same as synthesis of the patched RTL"
+
+# The database edit starts from the release's final layout
+$(ECO_BUILD)/eco.sum: $(BUILD)/final.odb eco/limit_flag.tcl flow/setup.tcl flow/config.mk constraints/func.sdc $(ECO_BUILD)/synth_patched.v FORCE
+	$(stamp)
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.sum
+	@echo "running the ECO"
+	ECO_BUILD=$(ECO_BUILD) $(LAYOUT) eco/limit_flag.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/final.odb ;
+eco: $(ECO_BUILD)/final.odb
+	grep -E '^ECO|^Chain|^worst slack|^tns' $(ECO_BUILD)/eco.log
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=$(ECO_BUILD)/final.def -rd out=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+		> $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+eco-gds: $(ECO_BUILD)/final.gds
+
+# Hand-off views of release 1.1, written and read back by the release's scripts in the copy
+ECO_VIEWS := $(ECO_BUILD)/views
+$(ECO_VIEWS)/$(TOP).lef: $(ECO_BUILD)/final.gds flow/views.tcl flow/views_timing.tcl constraints/shift.sdc
+	@mkdir -p $(ECO_VIEWS)
+	for view in func shift slow typical fast; do \
+		echo "writing the $$view views of release 1.1"; \
+		(cd $(ECO) && VIEW=$$view $(LAYOUT) flow/views.tcl) > $(ECO_VIEWS)/$$view.log 2>&1 || { tail -20 $(ECO_VIEWS)/$$view.log; exit 1; }; \
+		grep -E '^(insertion|  SRAM|database|derated) ' $(ECO_VIEWS)/$$view.log || true; \
+	done
+	cp $(ECO_BUILD)/final.gds $(ECO_VIEWS)/$(TOP).gds
+eco-views: $(ECO_VIEWS)/$(TOP).lef
+eco-views-readback: $(ECO_VIEWS)/$(TOP).lef
+	$(MAKE) --no-print-directory -C $(ECO) -f $(CURDIR)/Makefile views-readback-only
+
+# The project's own checks on the ECO's layout and sources
+eco-own-checks: $(ECO_BUILD)/final.gds
+	ECO=$(ECO) LAYOUT="$(LAYOUT)" bash eco/own_checks.sh
+
+# Picture of the routed ECO layout with the new cells marked
+eco-picture: $(ECO_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_WIDTH=700 PICTURE=$(ECO_BUILD)/eco.png \
+		PICTURE_MARK='eco1_* *saturated* *status_limit* *data_held?58?* *data_out?58?* *bypass_register?3?*' \
+		openroad -no_splash -no_init -exit eco/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 || { tail -5 $(ECO_BUILD)/picture.log; exit 1; }
+	magick $(ECO_BUILD)/eco.png -fill none -stroke white -strokewidth 2 \
+		-draw "$$(awk '{ printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 7, $$2 }' $(ECO_BUILD)/eco.png.marks)" \
+		-colors 32 PNG8:doc/eco1_layout.png
+	ls -l doc/eco1_layout.png
+
+ECO_SIGNOFF_OUT ?= build/signoff_eco1
+eco-signoff: $(ECO_BUILD)/final.gds $(ECO_VIEWS)/$(TOP).lef
+	signoff run signoff/$(TOP)_eco1.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-views-readback || status=1; \
+	exit $$status
+
 # Sign-off of the whole block, the project's own checks and the read-back of the views
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT ?= build/signoff_full
@@ -142,6 +240,7 @@ signoff: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views-readback || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Flow of the continuous integration, through global placement and stitching
