@@ -1,7 +1,15 @@
 # Netlist copy without scan outputs
 
 source flow/setup.tcl
-read_db $build/scan_stitch.odb
+if {[info exists ::env(EQ_NETLIST)]} {
+    set source $::env(EQ_NETLIST)
+    read_verilog $source
+    link_design $top
+} else {
+    set stage [expr {[info exists ::env(EQ_STAGE)] ? $::env(EQ_STAGE) : "scan_stitch"}]
+    set source $build/$stage.odb
+    read_db $source
+}
 
 # Remove the scan_out ports, which the reference leaves out too
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -9,4 +17,5 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     $bterm disconnect
     odb::dbBTerm_destroy $bterm
 }
-write_verilog $build/scan_stitch_eq.v
+write_verilog $::env(EQ_OUT)
+puts "wrote $::env(EQ_OUT) from $source"

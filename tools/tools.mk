@@ -25,8 +25,7 @@ equivalence: $(BUILD)/scan_stitch.odb
 	gatesyn ref --top $(TOP) -I rtl $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
 		--remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL)
 	cp -r $(BUILD)/stages $(EQ_DIR)/in/stages
-	$(LAYOUT) tools/strip_scan_out.tcl > $(EQ_DIR)/strip.log 2>&1
-	mv $(BUILD)/scan_stitch_eq.v $(EQ_DIR)/in/net.v
+	EQ_OUT=$(EQ_DIR)/in/net.v $(LAYOUT) tools/strip_scan_out.tcl > $(EQ_DIR)/strip.log 2>&1
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -45,3 +44,38 @@ equivalence: $(BUILD)/scan_stitch.odb
 		"budget_wall_s: 1200" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 eqcheck.log; \
 		echo "equivalence exit $$status"; test $$status -eq 0
+
+# Equivalence of ECO 1 with the patched RTL
+# The ECO's reference netlist is the release's synthesized netlist with the edit, so the hints come from
+# the release's synthesis. The ECO's own synthesis of the patched RTL is proved with its own hints, which
+# shows that the patched RTL maps to the registers that the reference netlist holds.
+ECO_EQ_ROOT = $(realpath build)/$(TOP)_eco1
+define eco_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top $(TOP) -I $(ECO)/rtl $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+		--remove-port scan_out -o $(1)/in/ref.v $(ECO_RTL)
+	cp -r $(3) $(1)/in/stages
+	EQ_NETLIST=$(2) EQ_OUT=$(1)/in/net.v $(LAYOUT) tools/strip_scan_out.tcl > $(1)/strip.log 2>&1
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: $(TOP)" \
+		"verilog_design2_top: $(TOP)" \
+		"liberty_files: [$(subst $(space),$(comma)$(space),$(EQ_LIBS))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: [core_clk, ring_clk]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"threads: 8" \
+		"budget_wall_s: 1200" > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; \
+		echo "equivalence exit $$status"; test $$status -eq 0
+endef
+eco-equivalence: $(ECO_BUILD)/synth_patched.v
+	$(call eco_equivalence,$(ECO_EQ_ROOT)/equivalence,$(ECO_BUILD)/synth_patched.v,$(BUILD)/stages)
+eco-synthesis-equivalence: $(ECO_BUILD)/synth.v
+	$(call eco_equivalence,$(ECO_EQ_ROOT)/synthesis_equivalence,$(ECO_BUILD)/synth.v,$(ECO_BUILD)/stages)
