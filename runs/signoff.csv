@@ -17,3 +17,21 @@ whinchat_sopt,setup_slack_ns,0.037991
 whinchat_sopt,synth_cells,55606
 whinchat_sopt,timed_endpoints,26868
 whinchat_sopt,wire_length_um,312208
+whinchat_sopt_eco1,bench_cycles,8000
+whinchat_sopt_eco1,bench_gbaud,1.5
+whinchat_sopt_eco1,bench_lanes,3
+whinchat_sopt_eco1,bench_loop_latency_cycles,21
+whinchat_sopt_eco1,cell_area_um2,8416.93
+whinchat_sopt_eco1,core_area_um2,16859.2
+whinchat_sopt_eco1,die_area_um2,17427.2
+whinchat_sopt_eco1,excepted_endpoints,324
+whinchat_sopt_eco1,exceptions,17
+whinchat_sopt_eco1,gbaud_per_lane,0.5
+whinchat_sopt_eco1,hold_slack_ns,0.008235
+whinchat_sopt_eco1,max_delays_ns,15
+whinchat_sopt_eco1,period_ns,1
+whinchat_sopt_eco1,power_mw,34.4339
+whinchat_sopt_eco1,setup_slack_ns,0.037991
+whinchat_sopt_eco1,synth_cells,55711
+whinchat_sopt_eco1,timed_endpoints,26902
+whinchat_sopt_eco1,wire_length_um,313547
