@@ -237,3 +237,83 @@ These findings come from a reading of the signed-off project at commit
      - floorplan check and own outline script, with a moved outline kept
        as a bad input; sign-off goal ``die_area_um2``
      - passes
+
+ECO 1 review
+------------
+
+The plan's section on ECO 1 (tracking-limit flag, release 1.1) was
+reviewed against the same specification, across the flag's function, the
+database edit, the scan chains, the crossing and what its sign-off
+compares. The plan was fixed as stated before the ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E1
+     - Angle 2 in the saturated band, a window's correction scaled in
+       cycle t with hold at 0, and a BYPASS hold that reaches the core copy
+       in cycle t + 2. The angle register drops the correction two stages
+       later, but a flag decided at the scale stage has already set, and
+       releasing hold in that gap applies a saturated correction that the
+       flag misses.
+     - serious
+     - A saturated mark travels beside the correction to the angle
+       register, and the flag sets in the cycle that register takes the
+       correction, under its own enable (no hold, no clear).
+     - bench ``limit``: hold and tracking enable toggled in the band with
+       STATUS read before and after, and hold and clear landing in the very
+       cycle the angle register would take a marked correction (D = 76, so
+       every correction meets a copy reload)
+     - passes
+   * - E2
+     - The crossing of angle 2 that the release tracks sets the flag, and
+       the only clears were a core reset and BYPASS clear, which zeroes the
+       angles in mid-traffic.
+     - serious
+     - BYPASS bit 3 ``limit clear`` holds the flag at 0 while it is 1, and
+       BYPASS clear no longer touches the flag.
+     - bench ``limit``: the flag set by the ``pole`` set, cleared and
+       re-armed by ``limit clear`` in traffic while every output is
+       compared with the model
+     - passes, 16,927 cycles with no mismatch
+   * - E3
+     - A core reset while angle 2 is in the band, or windows with
+       ``eq_valid`` low: the zero correction of a window is still scaled
+       with a stale angle in the band, so the flag sets with no measured
+       correction applied.
+     - serious
+     - The flag sets only from a window that took at least one pair,
+       because the mark enters the correction register only with the
+       correction.
+     - bench ``limit``: a core reset alone in the band and windows without
+       a pair, each with STATUS read after, and the first read after each
+       reset ends
+     - passes
+   * - E4
+     - A set term qualified by "not cleared" beside a clear that already
+       forces 0 is redundant, so its mutant cannot be caught, and no run
+       held, cleared or disabled tracking in the band, so the mutants that
+       drop those terms survive.
+     - serious
+     - The set term carries only what the angle register's enable needs
+       (hold, clear), and the bench runs of E1 to E3 exercise each term.
+     - sign-off coverage and mutants of ``whinchat_sopt_eco1``; eight hand
+       mutants of the flag's terms (testbench document, section "Mutants")
+     - passes, coverage 100% of lines and branches, mutants 30 of 30 and
+       18 of 20, every hand mutant caught
+   * - E5
+     - The new flops hang on existing clock gates and no tree is rebuilt,
+       so the script that runs after the tree never sees them, and the
+       sign-off checks skew only at port registers.
+     - minor
+     - The own scripts, insertion delay and skew to every flop and SRAM
+       among them, run on the ECO's routed database.
+     - ``make eco-own-checks``, also in ``make signoff``
+     - passes, 214.3 ps of insertion and 27.5 ps of skew at the slow corner

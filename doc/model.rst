@@ -52,7 +52,7 @@ Functions                                                       Step
 ``lane_preadd``, ``lane_products``, ``lane_sums``,              rotator lane
 ``lane_output``, ``rotate``
 ``stokes``, ``cross``, ``window_residual``                      measurement
-``jacobian_turn``, ``jacobian_scale``                           Jacobian
+``jacobian_turn``, ``jacobian_scale``, ``saturated_scale``      Jacobian
 ``back_prediction``, ``stored_minus_predicted``,                innovation and corrections
 ``innovation``, ``correction``
 ``gain_predict``, ``gain_divide``, ``gain_gains``,              gain recursion, step by step
@@ -66,6 +66,7 @@ in_valid, eq_data, eq_valid, config)`` runs one core cycle and returns
 ``None`` until the first valid sample has reached the output register,
 because the rotator's data registers are not reset. The delay line's
 memory is kept across ``reset``, as the SRAMs keep their words.
+``status()`` returns STATUS as the core holds it after the last step.
 
 The ring interface and its clock crossing are not modeled. ``config`` is a
 ``Config`` value that the model takes as the core's shadow copy in that
@@ -118,6 +119,32 @@ RTL must follow the same reading, or the outputs differ.
 * The group converter of the correlator never takes the identity.
 * The tracking bit of STATUS is the shadow copy's tracking enable of the
   cycle before, and 0 in cycle 0.
+
+Tracking-limit flag
+-------------------
+
+From release 1.1, STATUS bit 2 is a sticky flag that tells software that
+angle 2 has reached the saturated band of the secant and tangent tables,
+where the loop can lose lock. BYPASS bit 3 (``limit_clear`` in ``Config``)
+holds it at 0. The model of release 1.1 is ``model/`` with the patch
+``eco/bench.patch`` applied, which ``make eco-sources`` writes to
+``build/whinchat_sopt_eco1/model``, and the names below are in that copy. The model keeps the flag in ``status_limit`` and the first
+cycle it set in ``limit_set_cycle``.
+
+* A window's correction is marked saturated when ``SEC[n]`` or ``TAN[n]``
+  is +-8191 with ``n = double_index(G2)``, which holds for n from 236 to
+  276 and from 748 to 788 (``saturated_scale``). The mark travels with the
+  correction and is 0 whenever the correction is dropped, so only a window
+  with a counted pair can carry it.
+* The flag sets at the end of the cycle in which the angle register takes a
+  marked correction, with hold and clear low in that cycle (``limit_taken``
+  in the model), unless limit clear is 1 in that cycle.
+* The flag is 0 in every cycle with limit clear set, and core reset clears
+  it. BYPASS clear leaves it as it is, and the flag changes no output.
+
+``vectors.py`` writes the marks of each set to ``NAME_limit.hex`` and the
+flag after the set to ``NAME_cfg.hex``, as the guide *Vector sets*
+describes.
 
 Equalizer
 ---------
@@ -180,36 +207,39 @@ stays below 100 mrad, counted in 16-cycle windows from the event (the
 start, the step, the end of the move or the release). The floor is the rms
 residual of the last quarter of the run.
 
-The table was made by ``python3 model/scenarios.py`` at three lanes, with
-20,000 cycles for each scenario.
+The table was made by ``python3 model/scenarios.py`` of release 1.1 (in
+``build/whinchat_sopt_eco1``) at three lanes, with 20,000 cycles for each
+scenario. The other columns are the same as those of release 1.0, because
+the flag changes no output. The limit flag column counts 16-cycle windows
+from the start of the run.
 
-=========================  ====  =================  ===========  ==========  ==========================
-Scenario                   D     Settling, windows  Floor, mrad  Peak, mrad  Fiber
-=========================  ====  =================  ===========  ==========  ==========================
-``rotation_s1``            64    0                  17.2         58          1 Mrad/s about S1
-``rotation_s1``            1024  366                32.9         430         1 Mrad/s about S1
-``rotation_generic``       64    did not settle     244.9        631         1 Mrad/s about (1, 0.6, -0.8)
-``rotation_generic``       1024  lost lock          2470         3134        1 Mrad/s about (1, 0.6, -0.8)
-``step_0.5rad``            64    87                 12.6         512         0.5 rad step
-``step_0.5rad``            1024  325                25.9         534         0.5 rad step
-``angle3_start``           64    0                  10.2         70          taken to angle 3 = 2^20
-``angle3_start``           1024  83                 23.7         476         taken to angle 3 = 2^20
-``angle2_cross``           64    0                  14.6         108         through angle 2 = 2^19
-``angle2_cross``           1024  154                26.9         478         through angle 2 = 2^19
-``offset_start``           1024  106                27.6         256         fixed, 0.26 rad from the
-                                                                             identity at the start
-``odd_delay_slot1``        64    0                  17.2         58          framed the other way,
-                                                                             slot 1
-``odd_delay_slot1``        1024  366                32.9         430         framed the other way,
-                                                                             slot 1
-``missing_pairs``          64    0                  17.2         94          ``eq_valid`` low in part or
-                                                                             all of some windows
-``window32``               64    0                  15.4         78          WINDOW 32, q = 0x00008
-``window64``               64    257                13.5         116         WINDOW 64, q = 0x00040
-``hold_release``           64    10                 14.7         204         hold for 400 cycles at
-                                                                             0.5 Mrad/s
-``clear_D64``              64    4                  12.6         165         clear for 4 cycles
-=========================  ====  =================  ===========  ==========  ==========================
+=========================  ====  =================  ===========  ==========  ==========  =============================
+Scenario                   D     Settling, windows  Floor, mrad  Peak, mrad  Limit flag  Fiber
+=========================  ====  =================  ===========  ==========  ==========  =============================
+``rotation_s1``            64    0                  17.2         58          not set     1 Mrad/s about S1
+``rotation_s1``            1024  366                32.9         430         not set     1 Mrad/s about S1
+``rotation_generic``       64    did not settle     244.9        631         not set     1 Mrad/s about (1, 0.6, -0.8)
+``rotation_generic``       1024  lost lock          2470         3134        window 361  1 Mrad/s about (1, 0.6, -0.8)
+``step_0.5rad``            64    87                 12.6         512         not set     0.5 rad step
+``step_0.5rad``            1024  325                25.9         534         not set     0.5 rad step
+``angle3_start``           64    0                  10.2         70          not set     taken to angle 3 = 2^20
+``angle3_start``           1024  83                 23.7         476         not set     taken to angle 3 = 2^20
+``angle2_cross``           64    0                  14.6         108         window 222  through angle 2 = 2^19
+``angle2_cross``           1024  154                26.9         478         window 303  through angle 2 = 2^19
+``offset_start``           1024  106                27.6         256         not set     fixed, 0.26 rad from the
+                                                                                         identity at the start
+``odd_delay_slot1``        64    0                  17.2         58          not set     framed the other way,
+                                                                                         slot 1
+``odd_delay_slot1``        1024  366                32.9         430         not set     framed the other way,
+                                                                                         slot 1
+``missing_pairs``          64    0                  17.2         94          not set     ``eq_valid`` low in part or
+                                                                                         all of some windows
+``window32``               64    0                  15.4         78          not set     WINDOW 32, q = 0x00008
+``window64``               64    257                13.5         116         not set     WINDOW 64, q = 0x00040
+``hold_release``           64    10                 14.7         204         not set     hold for 400 cycles at
+                                                                                         0.5 Mrad/s
+``clear_D64``              64    4                  12.6         165         not set     clear for 4 cycles
+=========================  ====  =================  ===========  ==========  ==========  =============================
 
 The rotation about a fixed axis in general fails. Such a rotation takes
 angle 2 near 90 degrees Stokes once in each half turn, where the rates of
@@ -219,3 +249,9 @@ D = 64, and the loop lost lock at D = 1,024. A rotation about S1 moves only
 angle 1 and is tracked at both delays. At D = 1,024 the residual peaks near
 430 mrad while the fiber speeds up, which is close to where the decisions
 fail.
+
+The flag sets where angle 2 enters the saturated band, in the crossing of
+angle 2 = 2^19 at both delays and in the rotation about the general axis at
+D = 1,024. At D = 64 that rotation brings the tracked angle 2 no closer to
+the pole than n2 = 234, two table steps short of the band, so the flag
+stays clear although the residual peaks there.
