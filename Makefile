@@ -7,7 +7,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 HEADERS := $(sort $(wildcard rtl/*.svh))
 
 .PHONY: synth floorplan place cts route final gds views signoff own-checks check-clock picture ci-flow equivalence check-floorplan FORCE
-.PHONY: eco-sources eco-synth eco eco-equivalence eco-gds eco-views eco-views-readback eco-own-checks eco-signoff eco-picture
+.PHONY: eco-sources eco-synth eco eco-equivalence eco-synthesis-equivalence eco-gds eco-views eco-views-readback eco-own-checks eco-signoff eco-picture
 .DELETE_ON_ERROR:
 
 # Copy of the sources with ECO 1 applied, and its layout
@@ -223,6 +223,7 @@ eco-picture: $(ECO_BUILD)/final.def
 ECO_SIGNOFF_OUT ?= build/signoff_eco1
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_VIEWS)/$(TOP).lef
 	signoff run signoff/$(TOP)_eco1.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory eco-synthesis-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-views-readback || status=1; \
