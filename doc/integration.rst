@@ -6,17 +6,23 @@ instance for each digital subcarrier. It is built with three lanes, runs
 its sample path on ``core_clk`` at 1.0 GHz and its register ring on
 ``ring_clk`` at 250 MHz, and holds four SRAM macros. You place it as a
 black box from the views below and connect it by abutment or routing on
-M4 to M7. Every figure here names the run that produced it. The release
-run is ``make signoff`` followed by the release sign-off in a clean clone
-of commit ``b262ee3``, and its views are the ones that ``make views``
-writes from that run's final database.
+M4 to M7. Every figure here names the run that produced it. These notes
+are for release 1.1, which is release 1.0 plus ECO 1 (the tracking-limit
+flag). The release run is ``make signoff`` followed by the release
+sign-off of both releases in a clean clone of commit ``8fb32c8``, and the
+views are the ones that ``make eco-views`` writes from that run's ECO
+database. Release 1.0's views, from commit ``b262ee3``, differ only in the
+two register bits below, the scan chains and the figures of the release
+run record.
 
 Views
 -----
 
-``make views`` writes the views into ``build/whinchat_sopt/views`` and
-``make views-readback`` reads each one back in a fresh session of the
-layout tool, as the run record "Hand-off views read back" describes.
+``make eco-views`` writes the views into
+``build/whinchat_sopt_eco1/build/whinchat_sopt/views`` and ``make
+eco-views-readback`` reads each one back in a fresh session of the layout
+tool, as the run record "Hand-off views read back" describes for release
+1.0 (``make views`` and ``make views-readback``).
 
 ============================  ========================================================
 File                          Content
@@ -31,8 +37,8 @@ File                          Content
 ``whinchat_sopt_shift.sdc``   scan shift constraints, written on the final tree
 ============================  ========================================================
 
-The loop latency of the release run stands in ``runs/loop_latency.txt``
-with the commit that gave it. It is 21 core cycles from the last counted
+The loop latency stands in ``runs/loop_latency.txt`` with the commit that
+gave it, and release 1.1's testbench measures the same figure. It is 21 core cycles from the last counted
 pair of a window on ``eq_data`` to the first output that carries its
 correction, against the specification's 24.
 
@@ -91,8 +97,8 @@ drop analysis again at the top.
 =============================================  =================
 Figure (release run)                           Value
 =============================================  =================
-power at the typical corner, workload          34.9 mW
-static drop, worst rail                        1.61% (VSS), 1.39% (VDD)
+power at the typical corner, workload          34.4 mW
+static drop, worst rail                        1.60% (VSS), 1.38% (VDD)
 =============================================  =================
 
 The power figure comes from the activity of the testbench's sustained
@@ -108,7 +114,7 @@ edge. The clocks are asynchronous to each other and every crossing between
 them is a handshake inside the block, so the parent needs no relation
 between them. Balance the parent's tree against the insertion delays
 below, the earliest and the latest arrival of the rising edge over the
-6,100 clock pins of ``core_clk`` (registers and SRAMs) and the 252 of
+6,106 clock pins of ``core_clk`` (registers and SRAMs) and the 254 of
 ``ring_clk``. They run from the block's clock pin, without the
 constraints' driving cell, and include the derates. The timing models'
 clock tree arcs give the same figures. With the ``BUFx8_ASAP7_75t_R``
@@ -118,9 +124,9 @@ the slow corner and 139.9 ps at the fast one.
 =======  =====================  =====================  =====================
 Corner   ``core_clk``           SRAM clock pins        ``ring_clk``
 =======  =====================  =====================  =====================
-slow     148.9 to 200.6 ps      148.9 to 196.4 ps      78.8 to 98.5 ps
-typical  117.7 to 156.7 ps      118.9 to 153.1 ps      62.2 to 77.1 ps
-fast     100.5 to 134.4 ps      103.3 to 130.4 ps      53.4 to 65.9 ps
+slow     148.9 to 200.6 ps      148.9 to 196.4 ps      78.9 to 98.6 ps
+typical  117.8 to 156.7 ps      118.9 to 153.1 ps      62.2 to 77.1 ps
+fast     100.6 to 134.4 ps      103.3 to 130.4 ps      53.5 to 66.0 ps
 =======  =====================  =====================  =====================
 
 Port budgets
@@ -146,7 +152,7 @@ Ports                           Clock       Block's budget at the pin         Yo
 
 In the functional mode you must hold ``scan_en`` and ``test_mode`` low and
 may leave ``scan_in`` low. The release run met every budget with a worst
-setup slack of +38.0 ps and a worst hold slack of +7.9 ps over both modes
+setup slack of +38.0 ps and a worst hold slack of +8.2 ps over both modes
 and all three corners.
 
 Resets and the first transfer
@@ -180,6 +186,18 @@ the registers within 28 ns of the register's own update. The frame format,
 the register map and the rules for requests that meet are given in the Whinchat-SOPT
 interface, sections Registers, Ring frames and Requests that meet.
 
+Release 1.1 adds two bits. STATUS bit 2 (``limit``) is a sticky flag that
+sets when the tracker applies a correction scaled with a saturated secant
+or tangent entry, that is, with angle 2 near 90 degrees Stokes, where a fast
+rotation about a general axis can make the loop lose lock. Your software
+should poll STATUS and treat a set flag as a warning that the fiber's state
+of polarization has crossed that band. BYPASS bit 3 (``limit clear``) holds
+the flag at 0 while it is 1. Write it 1 and then 0 to re-arm the flag. It
+touches neither the angles nor the traffic, and BYPASS clear does not touch
+the flag. A read returns the flag with the latency of the valid count. The
+interface's section Tracking limit gives what a read returns around a set,
+a limit clear and each reset. In release 1.0 both bits read 0.
+
 Test
 ----
 
@@ -187,12 +205,17 @@ The block has eight scan chains of the kit's scan flops. The chains are
 stitched by location after placement. Seven run on ``core_clk`` and one on
 ``ring_clk``, and no chain crosses between the clocks:
 
-=========  ==========  ==========
-Chain      Clock       Flops
-=========  ==========  ==========
-0 to 6     core_clk    870 each
-7          ring_clk    250
-=========  ==========  ==========
+==============  ==========  =========================  =========================
+Chain           Clock       Flops, release 1.0         Flops, release 1.1
+==============  ==========  =========================  =========================
+0 to 3, 5, 6    core_clk    870 each                   870 each
+4               core_clk    870                        876
+7               ring_clk    250                        252
+==============  ==========  =========================  =========================
+
+Release 1.1 appends the flag's six new core flops to the end of chain 4 and
+its two ring flops to the end of chain 7, so your test program needs the
+new lengths and the new last flops.
 
 To shift, hold ``scan_en`` and ``test_mode`` high and clock both clocks at
 the shift mode's 10 ns period, which the constraints of the shift mode time

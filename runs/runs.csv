@@ -33,3 +33,4 @@ turn_lookahead_final,5db1c31,final,33.07,0.00,12.07,0,0,9585,signoff_pass.rst
 signoff_pass,5db1c31,signoff,37.99,,7.90,0,0,9585,signoff_pass.rst
 signoff_outline,84d0ace,signoff,37.99,,7.90,0,0,9585,signoff_outline.rst
 release,b262ee3,signoff,37.99,,7.90,0,0,9585,release.rst
+eco1,8fb32c8,signoff,37.99,,8.24,0,0,9595,eco1.rst

@@ -1,0 +1,148 @@
+ECO 1: tracking-limit flag
+==========================
+
+ECO 1 adds the tracking-limit flag (STATUS bit 2, BYPASS bit 3) to the
+routed database of release 1.0. ``eco/limit_flag.tcl`` opens the release's
+final layout, finds every register, pin and chain by query, and adds the
+flag as kit cells. The same script, run on the release's synthesized
+netlist, writes the reference that the routed result is proved against.
+The figures below come from the release run of commit ``8fb32c8`` (run
+record "Release run"), whose ECO stage gave the same database as the first
+run at ``672b1b4``.
+
+Edit
+----
+
+The saturated mark is formed from the secant and tangent registers of
+cycle 7 (each +8,191 or -8,191) and travels through three new flops on the
+close pipeline's clock gate to a fourth beside the correction register,
+which takes it only with a correction. The flag is a fifth flop beside the
+tracking bit of STATUS. BYPASS bit 3 is a new bit of the ring's register
+file, with its held copy on the ring side and its core copy, and the read
+multiplexer gets one OR term on bit 3. Bit 2 of the held STATUS word lost
+its tie cell and takes the flag.
+
+Every release register is read through a tap of its own (a buffer, or an
+inverter where the net with the most loads is a true one), placed at its
+driver. The first edit hung the new gates straight on the registers' QN
+pins, and the flow's slack fell from 33.07 to 28.28 ps on the tangent
+products (``scaled[2]``): the 0.6 fF of the new wire on ``tangent_value[1]``
+slowed its QN by 4 ps. With the taps on the inverters that QN drives, the
+loss is 0.42 ps.
+
+==========================================  ========================
+Figure (ECO stage log)                      Value
+==========================================  ========================
+cells added                                 106 (8 flops, 1 hold buffer)
+release cells removed                       1 (the tie cell of STATUS bit 2)
+release cells moved or resized              0
+fill cells taken out and put back           538 out, 195 in, the rest kept by name
+nets routed anew                            172
+router violations after the ECO             0
+new paths as routed, setup and hold         +543.5 ps, +17.9 ps
+chain 4 (core_clk), chain 7 (ring_clk)      876 and 252 flops, the others 870
+==========================================  ========================
+
+The new core flops join chain 4 and the ring flops chain 7. All seven core
+chains held 870 flops, so the tie went to the chain that ends nearest to
+the first new flop. Repair was allowed to size the new cells and buffer
+the new and changed nets only, with every release cell and every other net
+kept from it. It added one hold buffer, on the scan input of
+``saturated_correction``, to keep the new paths above the 15 ps of hold
+that the release's repair left its own.
+
+Flow timing before and after
+----------------------------
+
+Extracted in one session at the slow and fast corners, as the flow times
+it (``report_worst_slack`` after ``extract_parasitics``):
+
+==============  ===========  ========
+Figure          Release 1.0  ECO 1
+==============  ===========  ========
+setup, slow     +33.07 ps    +32.65 ps
+hold, fast      +12.07 ps    +12.20 ps
+==============  ===========  ========
+
+Sign-off
+--------
+
+``signoff/whinchat_sopt_eco1.toml`` includes the same locked limits as the
+release and adds the ECO's goals. Its ``[frozen]`` table starts from the
+release's final DEF and names the removed tie cell. The reference netlist
+(``files.synth``) is the release's synthesized netlist with the same edit,
+which ``make eco`` checks against a synthesis of the patched RTL: both hold
+the same 6,426 registers and clock gates by name. Against that fresh
+synthesis, whose arithmetic gatesyn draws anew, sign-off's ``equiv`` left
+267 registers of the tracker's products undecided in a first run, so the
+reference is the edited netlist.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 2134 of 19750 compare points rest on 20000 random cycles
+   PASS  frozen       6 of 6 items passed
+           note: placement: frozen.except allows 1 changes
+   PASS  mutants      2 of 2 items passed
+           pass all | 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+           pass control | 90 % (at least 70), 18 of 20 caught
+   PASS  ir           2 of 2 items passed
+           pass drop/VDD | 1.383 % (at most 2)
+           pass drop/VSS | 1.5996 % (at most 2)
+   PASS  goals        6 of 6 items passed
+           pass cells_moved | 0 (at most 0)
+           pass cells_added | 106 (at most 200)
+   SIGNOFF PASS whinchat_sopt_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults
+
+==========================  ===========  ===========
+Sign-off figure             Release 1.0  Release 1.1
+==========================  ===========  ===========
+setup slack                 +37.99 ps    +37.99 ps
+hold slack                  +7.90 ps     +8.24 ps
+static drop, VSS and VDD    1.61, 1.39%  1.60, 1.38%
+power, typical corner       34.93 mW     34.43 mW
+cell area                   8,406.8 um2  8,416.9 um2
+timed endpoints             26,868       26,902
+excepted endpoints          320          324
+nets routed anew            (none)       188
+==========================  ===========  ===========
+
+Sign-off counts 188 rerouted nets where the stage counted 172 nets whose
+wires it destroyed, because the router also moves neighbours' wires. The
+power is lower because the patched testbench's workload run is 351 ns
+longer (8,860 against 8,509 ns), with the input and the returns idle over
+the added end, while its energy rose from 297.2 to 305.1 nJ.
+
+The own checks, on the routed ECO layout and the patched sources, all
+passed (``make eco-own-checks``, 8 of 8): the chains at 870, 876 and 252
+flops, the four-state simulation, 214.3 ps of insertion and 27.5 ps of
+skew at the slow corner over 6,106 core and 254 ring sinks, the SLVT share
+of 13.6%, the outline, a loop latency of 21 cycles, and the ECO stage
+stopping on a layout without ``u_kalman_tracker.counted_10``.
+
+Equivalence step
+----------------
+
+The project's own equivalence step did not prove the ECO. Proved and not:
+
+=====================================================  =========================  ============================
+Job                                                    Hints                      Result
+=====================================================  =========================  ============================
+patched RTL against its own synthesis                  that synthesis             equivalent, under a minute
+patched RTL against the ECO's reference netlist        the release's synthesis    no answer, 906 points open
+                                                                                  after 1,200 s on 8 threads
+                                                                                  (release run), 1,384 on 4
+the same                                               both syntheses             no answer, 765 points open
+                                                                                  after 1,800 s
+patched RTL against the routed ECO netlist             the release's synthesis    no answer, no register
+                                                                                  relation found
+=====================================================  =========================  ============================
+
+A first job on the routed netlist with the fresh synthesis's hints was
+stopped by hand after 900 s, without a verdict. The release's hints were
+written for the release's RTL, and the fresh
+synthesis does not build the tracker's products as the release's netlist
+does. ``make eco-equivalence`` keeps the second job, which fails, and
+stays in ``make signoff``.
