@@ -34,3 +34,4 @@ signoff_pass,5db1c31,signoff,37.99,,7.90,0,0,9585,signoff_pass.rst
 signoff_outline,84d0ace,signoff,37.99,,7.90,0,0,9585,signoff_outline.rst
 release,b262ee3,signoff,37.99,,7.90,0,0,9585,release.rst
 eco1,8fb32c8,signoff,37.99,,8.24,0,0,9595,eco1.rst
+release_1_1,8fb32c8,signoff,37.99,,8.24,0,0,9595,release_1_1.rst
