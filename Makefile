@@ -249,7 +249,7 @@ eco-signoff: $(ECO_BUILD)/final.gds $(ECO_VIEWS)/$(TOP).lef $(ECO_BUILD)/synth.v
 # make rules and stage scripts then run in the copy, whose flow settings are the level's own (l4/config.mk).
 L4 := build/$(TOP)_l4
 L4_BUILD := $(L4)/build/$(TOP)
-L4_PATCHES := eco/rtl.patch eco/bench.patch l4/lanes.patch
+L4_PATCHES := eco/rtl.patch eco/bench.patch l4/bench.patch l4/lanes.patch
 L4_MAKE = $(MAKE) --no-print-directory -C $(L4) -f $(CURDIR)/Makefile
 .PHONY: l4-sources l4-synth l4-outline l4-floorplan l4-place l4-cts l4-route l4-final l4-gds l4-views l4-views-readback
 .PHONY: l4-own-checks l4-signoff l4-picture l4-ci-flow l4-check-floorplan l4-equivalence release-signoff

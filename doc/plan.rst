@@ -555,7 +555,10 @@ Four-lane derivative
 The derivative ``whinchat_sopt_l4`` is the same design at ``LANES`` = 4,
 which carries the subcarrier at 2 GBd. Its RTL is release 1.1's: the
 release's RTL with ECO 1's patch and one patch of its own that sets the
-``LANES`` default to 4 (``l4/lanes.patch``). It is synthesized, placed and
+``LANES`` default to 4 (``l4/lanes.patch``). Its testbench is release
+1.1's with one patch of its own that instantiates the top without the
+``LANES`` override (``l4/bench.patch``), since a netlist and the mutated
+RTL have no such parameter. It is synthesized, placed and
 routed from its own netlist on its own outline, and signed off by
 ``signoff/whinchat_sopt_l4.toml``. The top module, clocks, modes, resets,
 register map, scan chains and SRAM wrapper keep their names, and releases
@@ -582,8 +585,9 @@ site grid that is a core of 147.582 x 123.120 um (18,170 um2) and, with
 the margin of four rows, a die of 149.742 x 125.280 um (18,760 um2).
 ``l4/outline.tcl`` prints these figures and the regions from the netlist
 (``make l4-outline``), and ``l4/config.mk`` holds them as the level's flow
-settings. The derivative's configuration holds the die to 18,760 um2 as a
-goal until its limits take the outline.
+settings. The outline is now fixed at the specification's limits for the
+derivative, which hold the die to at most 18,760 um2 as a goal on
+``die_area_um2``, so the level's own configuration no longer carries it.
 
 The arrangement is the release's. The regions are sized again from each
 unit's area at four lanes, each at 54%:

@@ -77,32 +77,6 @@ run_check outline env DEF=$layout/final.def openroad -exit -no_init tests/own/ou
 # Measure the loop latency with the patched testbench at four lanes
 run_check loop_latency bash tests/own/loop_latency.sh
 
-# Run the testbench on both netlists, and measure power and the static drop, side by side
-# Sign-off's gate-level runs and its power and drop can't build the locked testbench at four lanes,
-# so these two stand in for them. Each builds the testbench on a netlist, which takes most of its time.
-stand_in() {
-    local name=$1 start=$SECONDS
-    shift
-    if "$@" > "$logs/$name.log" 2>&1; then
-        printf '%-14s PASS  %4d s\n' "$name" $((SECONDS - start)) > "$logs/$name.summary"
-    else
-        printf '%-14s FAIL  %4d s  log %s\n' "$name" $((SECONDS - start)) "$logs/$name.log" > "$logs/$name.summary"
-    fi
-}
-echo "== gatesim and ir_drop"
-rm -f "$logs"/gatesim.summary "$logs"/ir_drop.summary
-stand_in ir_drop env OWN_BUILD=$logs LAYOUT="$LAYOUT" bash l4/ir_drop.sh l4 &
-stand_in gatesim env OWN_BUILD=$logs bash l4/gatesim.sh
-wait
-grep -E '^gatesim: .*(PASS|FAIL) |passed|^gatesim (PASS|FAIL)' "$logs/gatesim.log" | tail -30
-grep -E '^ir_drop' "$logs/ir_drop.log" | tail -12
-for name in gatesim ir_drop; do
-    line=$(cat "$logs/$name.summary" 2>/dev/null)
-    [ -n "$line" ] || line=$(printf '%-14s FAIL  no result' "$name")
-    summary+=("$line")
-    if [[ "$line" == *" PASS "* ]]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
-done
-
 # Summarize
 echo "== summary"
 printf '%s\n' "${summary[@]}"

@@ -100,3 +100,8 @@ min = 0.5
 [[goal]]
 figure = "bench_max_loop_latency_cycles"
 max = 24
+
+# Outline fixed from 54% utilization of the four-lane scanned netlist at 1.2:1: die 149.742 x 125.280 um
+[[goal]]
+figure = "die_area_um2"
+max = 18760

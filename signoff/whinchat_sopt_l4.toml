@@ -7,11 +7,6 @@ synth = "build/whinchat_sopt_l4/build/whinchat_sopt/synth.v"
 def = "build/whinchat_sopt_l4/build/whinchat_sopt/final.def"
 gds = "build/whinchat_sopt_l4/build/whinchat_sopt/final.gds"
 
-# Die of the derivative's own outline, 149.742 x 125.280 um, until the limits take it
-[[goal]]
-figure = "die_area_um2"
-max = 18760
-
 # Modes
 [[mode]]
 name = "func"
