@@ -48,6 +48,7 @@ whinchat_sopt_l4,gbaud_per_lane,0.5
 whinchat_sopt_l4,hold_slack_ns,0.010469
 whinchat_sopt_l4,max_delays_ns,15
 whinchat_sopt_l4,period_ns,1
+whinchat_sopt_l4,power_mw,37.3484
 whinchat_sopt_l4,setup_slack_ns,0.038603
 whinchat_sopt_l4,synth_cells,60669
 whinchat_sopt_l4,timed_endpoints,29130
