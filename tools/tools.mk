@@ -201,3 +201,104 @@ eco-equivalence: $(ECO_BUILD)/synth_patched.v $(ECO_EQ_NETLIST)
 	@echo "chain passed: $(ECO_EQ_NETLIST) equals the patched RTL"
 eco-synthesis-equivalence: $(ECO_BUILD)/synth.v
 	$(call eco_equivalence,$(ECO_EQ_ROOT)/synthesis_equivalence,$(ECO_BUILD)/synth.v,$(ECO_BUILD)/stages)
+
+# Equivalence of ECO 1 by composition
+# The reference netlist is proved against the patched RTL through the release: the release RTL against its
+# netlist, that netlist against the reference (strict, each point named), the two RTLs against each other at word
+# level, and the patched RTL against the reference. The last job may leave points open only where the edit and
+# the patch changed nothing, which the second and third show and the first proves.
+# eqcheck refuses a candidate in word cells, so Yosys compares the two RTL references, each flip-flop cut into
+# an input for its output and outputs for its data and clock.
+# ECO_EQ_NETLIST and ECO_EQ_COMPOSED_DIR take another netlist and folder, for a bad case.
+ECO_EQ_COMPOSED_DIR ?= $(ECO_EQ_ROOT)/equivalence_composed
+ECO_EQ_COMPOSED_BUDGET = 1200
+RTL_BOX_LIBS = $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(KIT_LIB)/fakeregfile_128x64.lib \
+	$(KIT_LIB)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz $(KIT_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+.PHONY: eco-equivalence-composed
+
+# Run a job file in a folder and print its verdict and time, whatever its exit
+# Arguments: folder, and the command's words between eqcheck and --config (open with its goals file)
+define eqcheck_timed
+	cd $(1) || exit 1; start=$$(date +%s); eqcheck $(2) --config job.yaml $(3) > eqcheck.log 2>&1; status=$$?; \
+		grep -hE 'Verdict|goals proved' eqcheck.log | cut -c 1-300; \
+		echo "$(notdir $(1)): exit $$status after $$(( $$(date +%s) - start )) s"
+endef
+
+# Write a job of an RTL reference against a netlist, with the release's stages as hints
+# Arguments: folder, reference, netlist
+define composed_rtl_job
+	mkdir -p $(1)/in
+	cp $(ECO_EQ_COMPOSED_DIR)/in/$(2) $(1)/in/ref.v
+	cp $(ECO_EQ_COMPOSED_DIR)/in/$(2).boxes $(1)/in/ref.v.boxes
+	cp $(ECO_EQ_COMPOSED_DIR)/in/$(3) $(1)/in/net.v
+	cp -r $(BUILD)/stages $(1)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: $(TOP)" \
+		"verilog_design2_top: $(TOP)" \
+		"liberty_files: $(EQ_LIBRARY_LIST)" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: [core_clk, ring_clk]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"threads: $(ECO_EQ_THREADS)" \
+		"budget_wall_s: $(ECO_EQ_COMPOSED_BUDGET)" > $(1)/job.yaml
+endef
+
+COMPOSE = python3 tools/compose_points.py --netlist $(ECO_EQ_COMPOSED_DIR)/in/reference_net.v \
+	--release $(ECO_EQ_COMPOSED_DIR)/release/eqcheck_report.json --edit $(ECO_EQ_COMPOSED_DIR)/edit/eqcheck_report.json \
+	--added $(ECO_EQ_COMPOSED_DIR)/in/release_padded.v.added --patch $(ECO_EQ_COMPOSED_DIR)/patch
+
+# The netlists are read as they stand, and never built here.
+eco-equivalence-composed:
+	for file in $(BUILD)/synth.v $(ECO_EQ_NETLIST) $(BUILD)/stages/ladder.txt; do \
+		test -s $$file || { echo "missing $$file"; exit 1; }; \
+	done
+	rm -rf $(ECO_EQ_COMPOSED_DIR) && mkdir -p $(ECO_EQ_COMPOSED_DIR)/in
+	@echo "inputs: both RTL references and both netlists without scan_out, and the release netlist with the new registers"
+	gatesyn ref --top $(TOP) -I rtl $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+		--remove-port scan_out -o $(ECO_EQ_COMPOSED_DIR)/in/release_ref.v $(RTL) > $(ECO_EQ_COMPOSED_DIR)/ref.log 2>&1
+	gatesyn ref --top $(TOP) -I $(ECO)/rtl $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+		--remove-port scan_out -o $(ECO_EQ_COMPOSED_DIR)/in/patched_ref.v $(ECO_RTL) >> $(ECO_EQ_COMPOSED_DIR)/ref.log 2>&1
+	EQ_NETLIST=$(BUILD)/synth.v EQ_OUT=$(ECO_EQ_COMPOSED_DIR)/in/release_net.v $(LAYOUT) tools/strip_scan_out.tcl \
+		> $(ECO_EQ_COMPOSED_DIR)/strip.log 2>&1
+	EQ_NETLIST=$(ECO_EQ_NETLIST) EQ_OUT=$(ECO_EQ_COMPOSED_DIR)/in/reference_net.v $(LAYOUT) tools/strip_scan_out.tcl \
+		>> $(ECO_EQ_COMPOSED_DIR)/strip.log 2>&1
+	python3 tools/pad_registers.py $(ECO_EQ_COMPOSED_DIR)/in/release_net.v $(ECO_EQ_COMPOSED_DIR)/in/reference_net.v \
+		$(ECO_EQ_COMPOSED_DIR)/in/release_padded.v
+	@echo "step 1 of 4: the release RTL against the release netlist, with its stages"
+	$(call composed_rtl_job,$(ECO_EQ_COMPOSED_DIR)/release,release_ref.v,release_net.v)
+	$(call eqcheck_timed,$(ECO_EQ_COMPOSED_DIR)/release)
+	@echo "step 2 of 4: the release netlist against $(notdir $(ECO_EQ_NETLIST)), register by register, each point named"
+	mkdir -p $(ECO_EQ_COMPOSED_DIR)/edit/in
+	cp $(ECO_EQ_COMPOSED_DIR)/in/release_padded.v $(ECO_EQ_COMPOSED_DIR)/edit/in/golden.v
+	cp $(ECO_EQ_COMPOSED_DIR)/in/reference_net.v $(ECO_EQ_COMPOSED_DIR)/edit/in/candidate.v
+	printf '%s\n' \
+		"input_paths: ['in/golden.v', 'in/candidate.v']" \
+		"verilog_design1_top: $(TOP)" \
+		"verilog_design2_top: $(TOP)" \
+		"liberty_files: $(EQ_LIBRARY_LIST)" \
+		"mode: strict" \
+		"clock: [core_clk, ring_clk]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"search: points" \
+		"threads: $(ECO_EQ_THREADS)" \
+		"budget_wall_s: 600" > $(ECO_EQ_COMPOSED_DIR)/edit/job.yaml
+	$(call eqcheck_timed,$(ECO_EQ_COMPOSED_DIR)/edit)
+	@echo "step 3 of 4: the release RTL against the patched RTL at word level, each output named"
+	start=$$(date +%s); python3 tools/rtl_difference.py $(ECO_EQ_COMPOSED_DIR)/in/release_ref.v \
+		$(ECO_EQ_COMPOSED_DIR)/in/patched_ref.v $(ECO_EQ_COMPOSED_DIR)/patch $(RTL_BOX_LIBS) || exit 1; \
+		grep -h 'proven and' $(ECO_EQ_COMPOSED_DIR)/patch/equiv_status.txt; echo "patch: after $$(( $$(date +%s) - start )) s"
+	$(COMPOSE)
+	@echo "step 4 of 4: the patched RTL against $(notdir $(ECO_EQ_NETLIST)), with the release's stages, and its open goals"
+	$(call composed_rtl_job,$(ECO_EQ_COMPOSED_DIR)/eco,patched_ref.v,reference_net.v)
+	$(call composed_rtl_job,$(ECO_EQ_COMPOSED_DIR)/eco_open,patched_ref.v,reference_net.v)
+	{ $(call eqcheck_timed,$(ECO_EQ_COMPOSED_DIR)/eco_open,open,open_goals.txt); } & \
+		{ $(call eqcheck_timed,$(ECO_EQ_COMPOSED_DIR)/eco); }; wait
+	$(COMPOSE) --eco $(ECO_EQ_COMPOSED_DIR)/eco/eqcheck_report.json --eco-open $(ECO_EQ_COMPOSED_DIR)/eco_open/open_goals.txt
