@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from rtl_difference import CELL, PIN, Q_BIT, widths
+
 
 class Refused(Exception):
     pass
@@ -120,36 +122,47 @@ def read_replace_report(path):
     return report, int(undecided.group(1))
 
 
-# Read the goals that the same job leaves open
-# Each goal pairs bits of the RTL (A) with bits of the netlist (B). A bit of the netlist is a register's data
-# (B:@d:NAME, where NAME may hold a range [{m:l}]) or a net; a goal on a net can't be named as a point.
-def read_open_goals(path, registers):
-    points = set()
-    words = {}
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        match = re.fullmatch(r"word (o\d+)__(A|B) = (.+)", line)
-        if match:
-            words[(match.group(1), match.group(2))] = match.group(3).split()
-            continue
-        if re.fullmatch(r"prove (o\d+)__A_B \1__A = \1__B", line):
-            continue
-        raise Refused(f"{path}:{number}: can't read '{line[:120]}'")
-    for (goal, side), bits in words.items():
-        if side != "B":
-            continue
-        for bit in bits:
-            match = re.fullmatch(r"~?B:@d:(.+?)(\$_[A-Z0-9_]+_)", bit)
-            if not match:
-                raise Refused(f"{path}: goal {goal} rests on '{bit}', which names no register")
-            name, tag = match.groups()
-            ranged = re.fullmatch(r"(.*)\[\{(\d+):(\d+)\}\](.*)", name)
-            indexes = [None] if not ranged else range(int(ranged.group(3)), int(ranged.group(2)) + 1)
-            for index in indexes:
-                base = name if index is None else f"{ranged.group(1)}[{index}]{ranged.group(4)}"
-                points.add(register_point(base, "data", registers))
-    return points
+# Name the points that the same job leaves undecided
+# The job names RTL points by flip-flop cell and bit (_4077_[10]@1 or _4075_[7]:data). The cell's output wire
+# in the patched reference gives the register's name, and so its point in the netlist.
+def rtl_register_bits(reference):
+    text = Path(reference).read_text()
+    declared = widths(text)
+    bits = {}
+    for match in CELL.finditer(text):
+        pins = dict((pin, value.strip()) for pin, value in PIN.findall(match.group("pins")))
+        output = Q_BIT.match(pins.get("Q", ""))
+        if not output:
+            raise Refused(f"{reference}: the output of {match.group('name')} is not one named wire")
+        wire, index = output.group(1).strip(), output.group(2)
+        name = wire.lstrip("\\")
+        if index is not None:
+            bits[match.group("name")] = [f"{name}[{index}]"]
+        elif declared.get(wire) is None:
+            bits[match.group("name")] = [name]
+        else:
+            msb, lsb = declared[wire]
+            bits[match.group("name")] = [f"{name}[{lsb + k}]" for k in range(msb - lsb + 1)]
+    return bits
+
+
+def undecided_points(report, reference, registers):
+    cells = rtl_register_bits(reference)
+    named = set()
+    texts = [report.get("why", "")] + [entry.get("point", "") for entry in (report.get("diagnosis") or {}).get("open", [])]
+    listed = re.search(r"not decided: (.*)$", texts[0])
+    items = listed.group(1).split(", ") if listed else []
+    items += texts[1:]
+    for item in items:
+        item = item.strip().rstrip(".")
+        match = re.fullmatch(r"(_\d+_)\[(\d+)\](?:@\d+|:data)", item)
+        if not match:
+            raise Refused(f"step 4: can't read the undecided point '{item}'")
+        cell, bit = match.group(1), int(match.group(2))
+        if cell not in cells or bit >= len(cells[cell]):
+            raise Refused(f"step 4: {cell}[{bit}] is no flip-flop bit of the patched reference")
+        named.add(register_point(cells[cell][bit], "data", registers))
+    return named
 
 
 def main():
@@ -160,7 +173,7 @@ def main():
     parser.add_argument("--added", required=True, help="list of the registers that the edit added")
     parser.add_argument("--patch", required=True, help="folder of the RTL difference")
     parser.add_argument("--eco", help="report of the patched RTL against the reference netlist")
-    parser.add_argument("--eco-open", help="goals that the same job leaves open")
+    parser.add_argument("--patched-reference", help="the patched RTL's reference, for the names of its flip-flops")
     arguments = parser.parse_args()
 
     try:
@@ -215,16 +228,19 @@ def main():
         if count == 0:
             print("step 4: equivalent, every point proved")
         else:
-            if arguments.eco_open is None:
-                raise Refused(f"step 4: {count} points not decided, and no list of open goals to name them")
-            open_points = read_open_goals(arguments.eco_open, registers)
-            clash = sorted(open_points & changed_netlist)
-            print(f"step 4: no point differs, {count} compare points not decided, {len(open_points)} register points open")
+            if arguments.patched_reference is None:
+                raise Refused("step 4: points not decided, and no patched reference to name them")
+            named = undecided_points(report, arguments.patched_reference, registers)
+            print(f"step 4: no point differs, {count} compare points not decided, {len(named)} of them named")
+            clash = sorted(named & changed_netlist)
             if clash:
                 raise Refused(f"step 4: {len(clash)} changed points are not proved, such as {clash[0]}")
-            if any(point.endswith(":clock") for point in open_points):
-                raise Refused("step 4: a clock point is open")
-            print(f"step 4: all {len(changed_netlist)} changed or added points proved; the open ones are unchanged "
+            for point in sorted(named):
+                print(f"  undecided and unchanged: {point}")
+            if len(named) < count:
+                raise Refused(f"step 4: {count} points not decided and only {len(named)} named, so the job does not show "
+                              f"that every changed point is proved")
+            print(f"step 4: all {len(changed_netlist)} changed or added points proved; the undecided ones are unchanged "
                   f"by steps 2 and 3 and proved by step 1")
     except (Refused, OSError, ValueError, KeyError) as error:
         print(f"compose: FAIL {error}")

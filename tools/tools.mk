@@ -217,10 +217,10 @@ RTL_BOX_LIBS = $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(KIT_LIB)/fake
 .PHONY: eco-equivalence-composed
 
 # Run a job file in a folder and print its verdict and time, whatever its exit
-# Arguments: folder, and the command's words between eqcheck and --config (open with its goals file)
+# The composing script judges each job by its report, so a job that ends without an answer does not stop make.
 define eqcheck_timed
-	cd $(1) || exit 1; start=$$(date +%s); eqcheck $(2) --config job.yaml $(3) > eqcheck.log 2>&1; status=$$?; \
-		grep -hE 'Verdict|goals proved' eqcheck.log | cut -c 1-300; \
+	cd $(1) || exit 1; start=$$(date +%s); eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+		grep -h 'Verdict' eqcheck.log | cut -c 1-300; \
 		echo "$(notdir $(1)): exit $$status after $$(( $$(date +%s) - start )) s"
 endef
 
@@ -296,9 +296,7 @@ eco-equivalence-composed:
 		$(ECO_EQ_COMPOSED_DIR)/in/patched_ref.v $(ECO_EQ_COMPOSED_DIR)/patch $(RTL_BOX_LIBS) || exit 1; \
 		grep -h 'proven and' $(ECO_EQ_COMPOSED_DIR)/patch/equiv_status.txt; echo "patch: after $$(( $$(date +%s) - start )) s"
 	$(COMPOSE)
-	@echo "step 4 of 4: the patched RTL against $(notdir $(ECO_EQ_NETLIST)), with the release's stages, and its open goals"
+	@echo "step 4 of 4: the patched RTL against $(notdir $(ECO_EQ_NETLIST)), with the release's stages"
 	$(call composed_rtl_job,$(ECO_EQ_COMPOSED_DIR)/eco,patched_ref.v,reference_net.v)
-	$(call composed_rtl_job,$(ECO_EQ_COMPOSED_DIR)/eco_open,patched_ref.v,reference_net.v)
-	{ $(call eqcheck_timed,$(ECO_EQ_COMPOSED_DIR)/eco_open,open,open_goals.txt); } & \
-		{ $(call eqcheck_timed,$(ECO_EQ_COMPOSED_DIR)/eco); }; wait
-	$(COMPOSE) --eco $(ECO_EQ_COMPOSED_DIR)/eco/eqcheck_report.json --eco-open $(ECO_EQ_COMPOSED_DIR)/eco_open/open_goals.txt
+	$(call eqcheck_timed,$(ECO_EQ_COMPOSED_DIR)/eco)
+	$(COMPOSE) --eco $(ECO_EQ_COMPOSED_DIR)/eco/eqcheck_report.json --patched-reference $(ECO_EQ_COMPOSED_DIR)/in/patched_ref.v
