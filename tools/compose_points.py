@@ -149,10 +149,12 @@ def rtl_register_bits(reference):
 def undecided_points(report, reference, registers):
     cells = rtl_register_bits(reference)
     named = set()
-    texts = [report.get("why", "")] + [entry.get("point", "") for entry in (report.get("diagnosis") or {}).get("open", [])]
-    listed = re.search(r"not decided: (.*)$", texts[0])
+    details = [reason.get("detail", "") for reason in report.get("reasons", []) if "not decided" in reason.get("detail", "")]
+    if len(details) != 1:
+        raise Refused(f"step 4: {len(details)} reasons name undecided points, not one")
+    listed = re.search(r"not decided: (.*)$", details[0])
     items = listed.group(1).split(", ") if listed else []
-    items += texts[1:]
+    items += [entry.get("point", "") for entry in (report.get("diagnosis") or {}).get("open", [])]
     for item in items:
         item = item.strip().rstrip(".")
         match = re.fullmatch(r"(_\d+_)\[(\d+)\](?:@\d+|:data)", item)
