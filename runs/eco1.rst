@@ -224,10 +224,103 @@ cells where both sides hold boxes, and left 4,804 points open after
 fails there too, but it does not name the changed gate as the first chain
 does; this chain has not been seen to find a fault.
 
+Composed chain
+--------------
+
+The fourth method avoids the tracker's products of two syntheses by going
+through the release: the release RTL against its netlist, which the release's
+own stages guide, then the two netlists against each other and the two RTLs
+against each other, where the edit and the patch must change the same points,
+and last the patched RTL against the reference netlist. ``make
+eco-equivalence-composed`` runs the four jobs and a script that names the
+points of each job in the netlist's register names and decides (tool notes,
+section "ECO 1 composed chain").
+
+#. The release RTL against the release's synthesized netlist, with that
+   synthesis's stages as hints, as the release's equivalence step runs.
+#. The release netlist against the reference netlist, register by register,
+   with every point that differs or stays open named. The release netlist gets
+   the eight new registers as unloaded copies with their data tied low, so that
+   every register has its namesake.
+#. The release RTL against the patched RTL, each flip-flop cut into an input
+   for its output and outputs for its data and clock, compared output by output
+   at word level by an open tool (Yosys), because the equivalence checker
+   refuses word-level logic on both sides.
+#. The patched RTL against the reference netlist, in the form of the first job.
+
+Soundness
+~~~~~~~~~
+
+A point is the data or clock input of a register, an output bit or an input
+pin of a box, named by the netlist's register names. The second job shows that
+the reference netlist computes every point outside a set C exactly as the
+release netlist does, from the same inputs and the same register outputs
+paired by name. The third shows the same for the patched and the release RTL,
+and C must be the same set in both. The padded registers have no loads, so
+they change no point of the release netlist, and a point that read a new
+register would differ in both jobs and fall into C. The first job shows the
+release netlist equal to the release RTL in every point, and the fourth must
+prove every point of C and find no point that differs. A point that the fourth
+job leaves undecided then lies outside C, and the first job, read through the
+second and third, covers it.
+
+This holds because all four jobs take the same inputs and constants
+(``scan_en`` held at 0, ``scan_out`` removed from every reference and netlist,
+no check of glitches on clocks and resets), the checker's jobs treat the SRAMs
+as boxes compared at their pins and model the clock gate cells alike, and the
+third job opens the SRAMs, clock gates and the reset synchronizers' two kit
+cells into ports on both sides, which asks more. The third job leaves
+``scan_en`` free, which also asks more. The first and fourth jobs run in the
+same mode (each power-up of the netlist acts as one of the RTL, whose unset
+registers take whatever values serve) and pair the RTL's registers with the
+netlist's through the same release stages, and every release register keeps
+its name in the reference netlist.
+
+One assumption remains. The checker does not show on what it proves each point
+of the first job, so the argument takes the first job's proof of a point to
+rest only on the pairing of registers that both RTL jobs read from the release
+stages, and not on a property of the reachable states that the patch could
+change.
+
+Figures
+~~~~~~~
+
+The figures come from ``make eco-equivalence-composed`` with the make files of
+commit ``e7e904f`` and the composing script of ``c3a49ad``, each job on 4
+threads:
+
+==============================================  ==========================================  ===========
+Job                                             Result                                      Wall time
+==============================================  ==========================================  ===========
+release RTL against the release netlist         equivalent, 912 of 912 compare points       51 s
+release netlist, padded, against the            13,616 compare points, 10 differ, none      4 s
+reference netlist                               open
+release RTL against patched RTL                 13,692 outputs, 18 points changed or added  22 s
+patched RTL against the reference netlist       no answer, 629 compare points open at the   1,191 s
+                                                budget of 1,200 s, none differs
+==============================================  ==========================================  ===========
+
+The edit and the patch change the same points: the data inputs of STATUS bit 2
+(``u_status_source.data_held[2]``) and of the read shift register's bit 3, and
+the data and clock inputs of the eight new registers (the three stages of the
+saturated mark, ``saturated_correction``, ``status_limit``, BYPASS bit 3 and
+its held and core copies of the configuration word). The last job finds no
+point that differs, but the checker names only 24 of its 629 open points (all
+data inputs of ``angle_product[0]`` and ``angle_product[2]``, which no other job
+changed). The rest go unnamed, so the run does not show that the changed
+points are proved, and the step fails there. It still fails at the tracker's
+products, as the first chain does.
+
+On a copy of the reference netlist in which STATUS bit 3 also takes the flag,
+the same target stopped after 85 s: the netlist job found 11 points that
+differ, the RTL job the same 18 as before, and the script named
+``data_held[3]`` as changed in the netlists only. It also stops on a report
+with a line that it can't read.
+
 State of the step
 -----------------
 
-Three methods were tried, each from a different start, and all three miss:
+Four methods were tried, each from a different start, and all four miss:
 
 #. A synthesis that builds each operator as the release's run built it:
    the patched RTL is proved against it, but the last job, that netlist
@@ -240,6 +333,11 @@ Three methods were tried, each from a different start, and all three miss:
    open at 1,800 s.
 #. A proof unit by unit is not possible: synthesis writes one flat netlist
    and optimizes across the units' borders.
+#. The composed chain through the release: the release RTL is proved against
+   its netlist, and the edit and the patch change the same 18 points, but the
+   patched RTL against the reference netlist leaves 629 compare points open at
+   1,200 s and names only 24 of them, so the changed points can't be shown
+   proved.
 
 An open tool was also tried where the checker found no answer: the guided
 and the reference netlist, each flattened into Liberty logic with every
