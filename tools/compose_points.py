@@ -6,8 +6,6 @@ import re
 import sys
 from pathlib import Path
 
-from rtl_difference import CELL, PIN, Q_BIT, widths
-
 
 class Refused(Exception):
     pass
@@ -16,7 +14,7 @@ class Refused(Exception):
 # Name a point the way the strict netlist job names it
 # A register point is NAME$_TYPE_:data or NAME$_TYPE_:clock, a port bit is PORT[i], and a pin of an opened
 # box is INSTANCE.PIN[i]. The netlist's register list maps a register's base name to its full name.
-REGISTER = re.compile(r"^ (?:DFF|SDF|ICG)\S* (\\\S+|\S+) +\(", re.M)
+REGISTER = re.compile(r"^ +(?:DFF|SDF|ICG)\S* (\\\S+|\S+) +\(", re.M)
 
 
 def netlist_registers(path):
@@ -38,7 +36,7 @@ def register_point(base, pin, registers):
     return f"{registers[base]}:{pin}"
 
 
-# Read the strict netlist job (step 2)
+# Read a strict netlist job that names its points (steps 2 and 4b)
 def read_points_report(path):
     report = json.loads(Path(path).read_text())
     exit_code = report.get("exit_code")
@@ -105,66 +103,45 @@ def read_rtl_difference(folder, registers):
     return len(cells), differ
 
 
-# Read the RTL job on the reference netlist (step 4)
-def read_replace_report(path):
-    report = json.loads(Path(path).read_text())
-    comparison = report.get("comparison") or {}
-    diagnosis = report.get("diagnosis") or {}
-    if report.get("exit_code") not in (0, 2):
-        raise Refused(f"{path}: exit {report.get('exit_code')}, {report.get('why', 'no reason given')}")
-    if comparison.get("differences_found") or diagnosis.get("failing_found"):
-        raise Refused(f"{path}: the job found a point that differs")
-    if report.get("exit_code") == 0:
-        return report, 0
-    undecided = re.search(r"(\d+) compare points are not decided", report.get("why", ""))
-    if not undecided:
-        raise Refused(f"{path}: no answer, and no count of undecided points in '{report.get('why')}'")
-    return report, int(undecided.group(1))
+# Check that every point a strict job names is a point of the netlist
+# A register point must name a register of the netlist and one of its pins, a port bit one of its ports, and a
+# box pin one of its macros.
+PORT = re.compile(r"^ *(?:input|output|inout) +(?:\[(\d+):(\d+)\] +)?(\S+);", re.M)
+MACRO = re.compile(r"^ +fakeregfile\S* (\\\S+|\S+) +\(", re.M)
 
 
-# Name the points that the same job leaves undecided
-# The job names RTL points by flip-flop cell and bit (_4077_[10]@1 or _4075_[7]:data). The cell's output wire
-# in the patched reference gives the register's name, and so its point in the netlist.
-def rtl_register_bits(reference):
-    text = Path(reference).read_text()
-    declared = widths(text)
-    bits = {}
-    for match in CELL.finditer(text):
-        pins = dict((pin, value.strip()) for pin, value in PIN.findall(match.group("pins")))
-        output = Q_BIT.match(pins.get("Q", ""))
-        if not output:
-            raise Refused(f"{reference}: the output of {match.group('name')} is not one named wire")
-        wire, index = output.group(1).strip(), output.group(2)
-        name = wire.lstrip("\\")
-        if index is not None:
-            bits[match.group("name")] = [f"{name}[{index}]"]
-        elif declared.get(wire) is None:
-            bits[match.group("name")] = [name]
+def netlist_points(path, registers):
+    text = Path(path).read_text()
+    ports = set()
+    for msb, lsb, name in PORT.findall(text):
+        if msb:
+            low, high = sorted((int(msb), int(lsb)))
+            ports |= {f"{name}[{bit}]" for bit in range(low, high + 1)}
         else:
-            msb, lsb = declared[wire]
-            bits[match.group("name")] = [f"{name}[{lsb + k}]" for k in range(msb - lsb + 1)]
-    return bits
+            ports.add(name)
+    macros = {name.lstrip("\\") for name in MACRO.findall(text)}
+    return set(registers.values()), ports, macros
 
 
-def undecided_points(report, reference, registers):
-    cells = rtl_register_bits(reference)
-    named = set()
-    details = [reason.get("detail", "") for reason in report.get("reasons", []) if "not decided" in reason.get("detail", "")]
-    if len(details) != 1:
-        raise Refused(f"step 4: {len(details)} reasons name undecided points, not one")
-    listed = re.search(r"not decided: (.*)$", details[0])
-    items = listed.group(1).split(", ") if listed else []
-    items += [entry.get("point", "") for entry in (report.get("diagnosis") or {}).get("open", [])]
-    for item in items:
-        item = item.strip().rstrip(".")
-        match = re.fullmatch(r"(_\d+_)\[(\d+)\](?:@\d+|:data)", item)
-        if not match:
-            raise Refused(f"step 4: can't read the undecided point '{item}'")
-        cell, bit = match.group(1), int(match.group(2))
-        if cell not in cells or bit >= len(cells[cell]):
-            raise Refused(f"step 4: {cell}[{bit}] is no flip-flop bit of the patched reference")
-        named.add(register_point(cells[cell][bit], "data", registers))
-    return named
+def check_points(points, known, step):
+    full_names, ports, macros = known
+    for point in points:
+        register, _, pin = point.rpartition(":")
+        if register in full_names and pin in ("data", "clock"):
+            continue
+        if point in ports:
+            continue
+        if any(point.startswith(macro + ".") for macro in macros):
+            continue
+        raise Refused(f"{step}: the point {point} is no register pin, port or macro pin of the netlist")
+
+
+# Read a job that must prove every point (steps 1 and 4a)
+def read_proof(path, step):
+    report = json.loads(Path(path).read_text())
+    if report.get("exit_code") != 0 or report.get("verdict") != "EQUIVALENT":
+        raise Refused(f"{step}: exit {report.get('exit_code')}, {report.get('why', 'no reason given')}")
+    return compare_points(report)
 
 
 def main():
@@ -174,24 +151,25 @@ def main():
     parser.add_argument("--edit", required=True, help="report of the release netlist against the reference")
     parser.add_argument("--added", required=True, help="list of the registers that the edit added")
     parser.add_argument("--patch", required=True, help="folder of the RTL difference")
-    parser.add_argument("--eco", help="report of the patched RTL against the reference netlist")
-    parser.add_argument("--patched-reference", help="the patched RTL's reference, for the names of its flip-flops")
+    parser.add_argument("--guided-rtl", help="report of the patched RTL against the guided netlist")
+    parser.add_argument("--guided", help="report of the guided netlist against the reference netlist")
+    parser.add_argument("--guided-netlist", help="the guided netlist, for its register names")
     arguments = parser.parse_args()
 
     try:
         registers = netlist_registers(arguments.netlist)
-        print(f"names: {len(registers)} registers in {arguments.netlist}")
+        known = netlist_points(arguments.netlist, registers)
+        print(f"names: {len(registers)} registers, {len(known[1])} port bits and {len(known[2])} macros "
+              f"in {arguments.netlist}")
 
         # Step 1 must prove every point
-        report = json.loads(Path(arguments.release).read_text())
-        if report.get("exit_code") != 0:
-            raise Refused(f"step 1: exit {report.get('exit_code')}, {report.get('why', '')}")
-        golden, candidate = compare_points(report)
+        golden, candidate = read_proof(arguments.release, "step 1")
         print(f"step 1: equivalent, {golden} of {golden} RTL compare points ({candidate} in the netlist)")
 
         # Step 2 names the points that the edit changed, and must leave none undecided
         report, differ, undecided = read_points_report(arguments.edit)
         golden, candidate = compare_points(report)
+        check_points(differ | undecided, known, "step 2")
         if undecided:
             raise Refused(f"step 2: {len(undecided)} points not decided, such as {sorted(undecided)[0]}")
         if golden != candidate:
@@ -221,29 +199,41 @@ def main():
         print(f"steps 2 and 3: the same {len(changed_netlist)} points changed or added")
         for point in sorted(changed_netlist):
             print(f"  {point}")
-        if arguments.eco is None:
+        step4 = [arguments.guided_rtl, arguments.guided, arguments.guided_netlist]
+        if not any(step4):
             print("compose: steps 1 to 3 agree")
             return 0
+        if not all(step4):
+            raise Refused("step 4 needs both reports and the guided netlist")
 
-        # Step 4 must prove every changed point and find no point that differs
-        report, count = read_replace_report(arguments.eco)
-        if count == 0:
-            print("step 4: equivalent, every point proved")
-        else:
-            if arguments.patched_reference is None:
-                raise Refused("step 4: points not decided, and no patched reference to name them")
-            named = undecided_points(report, arguments.patched_reference, registers)
-            print(f"step 4: no point differs, {count} compare points not decided, {len(named)} of them named")
-            clash = sorted(named & changed_netlist)
-            if clash:
-                raise Refused(f"step 4: {len(clash)} changed points are not proved, such as {clash[0]}")
-            for point in sorted(named):
-                print(f"  undecided and unchanged: {point}")
-            if len(named) < count:
-                raise Refused(f"step 4: {count} points not decided and only {len(named)} named, so the job does not show "
-                              f"that every changed point is proved")
-            print(f"step 4: all {len(changed_netlist)} changed or added points proved; the undecided ones are unchanged "
-                  f"by steps 2 and 3 and proved by step 1")
+        # Pair the guided netlist's registers with the reference's by name
+        guided = netlist_registers(arguments.guided_netlist)
+        if set(guided.values()) != set(registers.values()):
+            apart = sorted(set(guided.values()) ^ set(registers.values()))
+            raise Refused(f"the guided and the reference netlist hold {len(apart)} register names that are not in "
+                          f"both, such as {apart[0]}")
+        print(f"names: the guided netlist holds the same {len(guided)} registers")
+
+        # Step 4a must prove every point
+        golden, candidate = read_proof(arguments.guided_rtl, "step 4a")
+        print(f"step 4a: equivalent, {golden} of {golden} RTL compare points ({candidate} in the guided netlist)")
+
+        # Step 4b must find no point that differs and leave no changed point open
+        report, differ, undecided = read_points_report(arguments.guided)
+        golden, candidate = compare_points(report)
+        check_points(differ | undecided, known, "step 4b")
+        if golden != candidate:
+            raise Refused(f"step 4b: {golden} compare points in the guided netlist, {candidate} in the reference")
+        print(f"step 4b: {candidate} compare points, {len(differ)} differ, {len(undecided)} not decided, all named")
+        if differ:
+            raise Refused(f"step 4b: {len(differ)} points differ, such as {sorted(differ)[0]}")
+        clash = sorted(undecided & changed_netlist)
+        if clash:
+            raise Refused(f"step 4b: {len(clash)} changed points are not decided, such as {clash[0]}")
+        for point in sorted(undecided):
+            print(f"  not decided and unchanged: {point}")
+        print(f"step 4: all {len(changed_netlist)} changed or added points proved through the guided netlist; "
+              f"the {len(undecided)} undecided ones are unchanged by steps 2 and 3 and proved by step 1")
     except (Refused, OSError, ValueError, KeyError) as error:
         print(f"compose: FAIL {error}")
         return 1

@@ -73,8 +73,9 @@ define eqcheck_job
 		echo "$(notdir $(1)): exit $$status after $$(( $$(date +%s) - start )) s"; test $$status -eq 0
 endef
 
-# Prove the patched RTL against a netlist with the stages of its synthesis
-define eco_equivalence
+# Write a job of the patched RTL against a netlist, with the stages of its synthesis
+# Arguments: folder, netlist, stages
+define eco_equivalence_job
 	rm -rf $(1) && mkdir -p $(1)/in
 	gatesyn ref --top $(TOP) -I $(ECO)/rtl $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
 		--remove-port scan_out -o $(1)/in/ref.v $(ECO_RTL)
@@ -96,6 +97,11 @@ define eco_equivalence
 		"hints: ['in/stages']" \
 		"threads: $(ECO_EQ_THREADS)" \
 		"budget_wall_s: 1200" > $(1)/job.yaml
+endef
+
+# Prove the patched RTL against a netlist with the stages of its synthesis
+define eco_equivalence
+	$(call eco_equivalence_job,$(1),$(2),$(3))
 	$(call eqcheck_job,$(1))
 endef
 
@@ -205,13 +211,15 @@ eco-synthesis-equivalence: $(ECO_BUILD)/synth.v
 # Equivalence of ECO 1 by composition
 # The reference netlist is proved against the patched RTL through the release: the release RTL against its
 # netlist, that netlist against the reference (strict, each point named), the two RTLs against each other at word
-# level, and the patched RTL against the reference. The last job may leave points open only where the edit and
-# the patch changed nothing, which the second and third show and the first proves.
+# level, and then, through the guided netlist of make eco-equivalence, the patched RTL against that netlist and
+# that netlist against the reference (strict, each point named). The last job may leave points open only where
+# the edit and the patch changed nothing, which the second and third show and the first proves.
 # eqcheck refuses a candidate in word cells, so Yosys compares the two RTL references, each flip-flop cut into
 # an input for its output and outputs for its data and clock.
 # ECO_EQ_NETLIST and ECO_EQ_COMPOSED_DIR take another netlist and folder, for a bad case.
 ECO_EQ_COMPOSED_DIR ?= $(ECO_EQ_ROOT)/equivalence_composed
 ECO_EQ_COMPOSED_BUDGET = 1200
+ECO_EQ_POINTS_LISTED = 20000
 RTL_BOX_LIBS = $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(KIT_LIB)/fakeregfile_128x64.lib \
 	$(KIT_LIB)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz $(KIT_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
 .PHONY: eco-equivalence-composed
@@ -250,11 +258,32 @@ define composed_rtl_job
 		"budget_wall_s: $(ECO_EQ_COMPOSED_BUDGET)" > $(1)/job.yaml
 endef
 
+# Write a job of two netlists, register by register, that names every point which differs or stays open
+# Arguments: folder, golden, candidate, budget
+define composed_points_job
+	mkdir -p $(1)/in
+	cp $(ECO_EQ_COMPOSED_DIR)/in/$(2) $(1)/in/golden.v
+	cp $(ECO_EQ_COMPOSED_DIR)/in/$(3) $(1)/in/candidate.v
+	printf '%s\n' \
+		"input_paths: ['in/golden.v', 'in/candidate.v']" \
+		"verilog_design1_top: $(TOP)" \
+		"verilog_design2_top: $(TOP)" \
+		"liberty_files: $(EQ_LIBRARY_LIST)" \
+		"mode: strict" \
+		"clock: [core_clk, ring_clk]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"search: points" \
+		"max_reported_differences: $(ECO_EQ_POINTS_LISTED)" \
+		"threads: $(ECO_EQ_THREADS)" \
+		"budget_wall_s: $(4)" > $(1)/job.yaml
+endef
+
 COMPOSE = python3 tools/compose_points.py --netlist $(ECO_EQ_COMPOSED_DIR)/in/reference_net.v \
 	--release $(ECO_EQ_COMPOSED_DIR)/release/eqcheck_report.json --edit $(ECO_EQ_COMPOSED_DIR)/edit/eqcheck_report.json \
 	--added $(ECO_EQ_COMPOSED_DIR)/in/release_padded.v.added --patch $(ECO_EQ_COMPOSED_DIR)/patch
 
-# The netlists are read as they stand, and never built here.
+# The release's and the reference netlist are read as they stand, and only the guided netlist is built here.
 eco-equivalence-composed:
 	for file in $(BUILD)/synth.v $(ECO_EQ_NETLIST) $(BUILD)/stages/ladder.txt; do \
 		test -s $$file || { echo "missing $$file"; exit 1; }; \
@@ -275,28 +304,23 @@ eco-equivalence-composed:
 	$(call composed_rtl_job,$(ECO_EQ_COMPOSED_DIR)/release,release_ref.v,release_net.v)
 	$(call eqcheck_timed,$(ECO_EQ_COMPOSED_DIR)/release)
 	@echo "step 2 of 4: the release netlist against $(notdir $(ECO_EQ_NETLIST)), register by register, each point named"
-	mkdir -p $(ECO_EQ_COMPOSED_DIR)/edit/in
-	cp $(ECO_EQ_COMPOSED_DIR)/in/release_padded.v $(ECO_EQ_COMPOSED_DIR)/edit/in/golden.v
-	cp $(ECO_EQ_COMPOSED_DIR)/in/reference_net.v $(ECO_EQ_COMPOSED_DIR)/edit/in/candidate.v
-	printf '%s\n' \
-		"input_paths: ['in/golden.v', 'in/candidate.v']" \
-		"verilog_design1_top: $(TOP)" \
-		"verilog_design2_top: $(TOP)" \
-		"liberty_files: $(EQ_LIBRARY_LIST)" \
-		"mode: strict" \
-		"clock: [core_clk, ring_clk]" \
-		"control_rule: off" \
-		"constants: {scan_en: 0}" \
-		"search: points" \
-		"threads: $(ECO_EQ_THREADS)" \
-		"budget_wall_s: 600" > $(ECO_EQ_COMPOSED_DIR)/edit/job.yaml
+	$(call composed_points_job,$(ECO_EQ_COMPOSED_DIR)/edit,release_padded.v,reference_net.v,600)
 	$(call eqcheck_timed,$(ECO_EQ_COMPOSED_DIR)/edit)
 	@echo "step 3 of 4: the release RTL against the patched RTL at word level, each output named"
 	start=$$(date +%s); python3 tools/rtl_difference.py $(ECO_EQ_COMPOSED_DIR)/in/release_ref.v \
 		$(ECO_EQ_COMPOSED_DIR)/in/patched_ref.v $(ECO_EQ_COMPOSED_DIR)/patch $(RTL_BOX_LIBS) || exit 1; \
 		grep -h 'proven and' $(ECO_EQ_COMPOSED_DIR)/patch/equiv_status.txt; echo "patch: after $$(( $$(date +%s) - start )) s"
 	$(COMPOSE)
-	@echo "step 4 of 4: the patched RTL against $(notdir $(ECO_EQ_NETLIST)), with the release's stages"
-	$(call composed_rtl_job,$(ECO_EQ_COMPOSED_DIR)/eco,patched_ref.v,reference_net.v)
-	$(call eqcheck_timed,$(ECO_EQ_COMPOSED_DIR)/eco)
-	$(COMPOSE) --eco $(ECO_EQ_COMPOSED_DIR)/eco/eqcheck_report.json --patched-reference $(ECO_EQ_COMPOSED_DIR)/in/patched_ref.v
+	@echo "step 4 of 4: the release's synthesis again with its choices, and the patched RTL synthesized as they tell"
+	$(call guided_synthesis,$(ECO_EQ_COMPOSED_DIR)/release_synthesis,,$(RTL))
+	cmp $(ECO_EQ_COMPOSED_DIR)/release_synthesis/synth.v $(BUILD)/synth.v || { echo "the run does not give the release's netlist"; exit 1; }
+	$(call guided_synthesis,$(ECO_EQ_COMPOSED_DIR)/guided,SYNTH_LIKE=$(ECO_EQ_COMPOSED_DIR)/release_synthesis/choices.txt,$(ECO_RTL))
+	@echo "step 4a: the patched RTL against the guided netlist, with the guided synthesis's stages"
+	$(call eco_equivalence_job,$(ECO_EQ_COMPOSED_DIR)/rtl_guided,$(ECO_EQ_COMPOSED_DIR)/guided/synth.v,$(ECO_EQ_COMPOSED_DIR)/guided/stages)
+	cp $(ECO_EQ_COMPOSED_DIR)/rtl_guided/in/net.v $(ECO_EQ_COMPOSED_DIR)/in/guided_net.v
+	$(call eqcheck_timed,$(ECO_EQ_COMPOSED_DIR)/rtl_guided)
+	@echo "step 4b: the guided netlist against $(notdir $(ECO_EQ_NETLIST)), register by register, each point named"
+	$(call composed_points_job,$(ECO_EQ_COMPOSED_DIR)/guided_reference,guided_net.v,reference_net.v,2400)
+	$(call eqcheck_timed,$(ECO_EQ_COMPOSED_DIR)/guided_reference)
+	$(COMPOSE) --guided-rtl $(ECO_EQ_COMPOSED_DIR)/rtl_guided/eqcheck_report.json \
+		--guided $(ECO_EQ_COMPOSED_DIR)/guided_reference/eqcheck_report.json --guided-netlist $(ECO_EQ_COMPOSED_DIR)/in/guided_net.v
