@@ -40,7 +40,7 @@ def register_point(base, pin, registers):
 def read_points_report(path):
     report = json.loads(Path(path).read_text())
     exit_code = report.get("exit_code")
-    if exit_code == 0:
+    if exit_code == 0 and report.get("verdict") == "EQUIVALENT":
         return report, set(), set()
     reasons = report.get("reasons") or []
     if exit_code != 2 or len(reasons) != 1 or reasons[0].get("code") != "points-left":
@@ -224,7 +224,10 @@ def main():
         check_points(differ | undecided, known, "step 4b")
         if golden != candidate:
             raise Refused(f"step 4b: {golden} compare points in the guided netlist, {candidate} in the reference")
-        print(f"step 4b: {candidate} compare points, {len(differ)} differ, {len(undecided)} not decided, all named")
+        if report.get("exit_code") == 0:
+            print(f"step 4b: equivalent, {candidate} of {candidate} compare points, register by register")
+        else:
+            print(f"step 4b: {candidate} compare points, {len(differ)} differ, {len(undecided)} not decided, all named")
         if differ:
             raise Refused(f"step 4b: {len(differ)} points differ, such as {sorted(differ)[0]}")
         clash = sorted(undecided & changed_netlist)
@@ -232,8 +235,8 @@ def main():
             raise Refused(f"step 4b: {len(clash)} changed points are not decided, such as {clash[0]}")
         for point in sorted(undecided):
             print(f"  not decided and unchanged: {point}")
-        print(f"step 4: all {len(changed_netlist)} changed or added points proved through the guided netlist; "
-              f"the {len(undecided)} undecided ones are unchanged by steps 2 and 3 and proved by step 1")
+        print(f"step 4: all {len(changed_netlist)} changed or added points proved through the guided netlist, and "
+              f"{len(undecided)} points not decided, each unchanged by steps 2 and 3 and proved by step 1")
     except (Refused, OSError, ValueError, KeyError) as error:
         print(f"compose: FAIL {error}")
         return 1
