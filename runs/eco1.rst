@@ -227,12 +227,13 @@ does; this chain has not been seen to find a fault.
 Composed chain
 --------------
 
-The fourth method avoids the tracker's products of two syntheses by going
-through the release: the release RTL against its netlist, which the release's
-own stages guide, then the two netlists against each other and the two RTLs
-against each other, where the edit and the patch must change the same points,
-and last the patched RTL against the reference netlist. ``make
-eco-equivalence-composed`` runs the four jobs and a script that names the
+The fourth method goes through the release, so that the tracker's products of
+two syntheses need to match only where the edit changed something: the
+release RTL against its netlist, which the release's own stages guide, then
+the two netlists against each other and the two RTLs against each other, where
+the edit and the patch must change the same points, and last the patched RTL
+against the reference netlist through the guided netlist of the first chain.
+``make eco-equivalence-composed`` runs the jobs and a script that names the
 points of each job in the netlist's register names and decides (tool notes,
 section "ECO 1 composed chain").
 
@@ -246,7 +247,11 @@ section "ECO 1 composed chain").
    for its output and outputs for its data and clock, compared output by output
    at word level by an open tool (Yosys), because the equivalence checker
    refuses word-level logic on both sides.
-#. The patched RTL against the reference netlist, in the form of the first job.
+#. The patched RTL against the reference netlist through the guided netlist,
+   in two jobs. The patched RTL is proved against the guided netlist with the
+   guided synthesis's stages as hints, in the form of the first job (4a), and
+   the guided netlist is compared with the reference netlist register by
+   register, in the form of the second job (4b).
 
 Soundness
 ~~~~~~~~~
@@ -259,68 +264,110 @@ paired by name. The third shows the same for the patched and the release RTL,
 and C must be the same set in both. The padded registers have no loads, so
 they change no point of the release netlist, and a point that read a new
 register would differ in both jobs and fall into C. The first job shows the
-release netlist equal to the release RTL in every point, and the fourth must
-prove every point of C and find no point that differs. A point that the fourth
-job leaves undecided then lies outside C, and the first job, read through the
-second and third, covers it.
+release netlist equal to the release RTL in every point. Job 4a must prove the
+patched RTL equal to the guided netlist, and job 4b must find no point that
+differs and leave no point of C open, so that every point of C of the
+reference netlist equals the guided netlist's and through it the patched
+RTL's. A point that job 4b leaves open then lies outside C, and the first job,
+read through the second and third, covers it. Where job 4b leaves no point
+open, jobs 4a and 4b prove the reference netlist alone, as the first chain
+would.
 
-This holds because all four jobs take the same inputs and constants
+This holds because all the jobs take the same inputs and constants
 (``scan_en`` held at 0, ``scan_out`` removed from every reference and netlist,
 no check of glitches on clocks and resets), the checker's jobs treat the SRAMs
 as boxes compared at their pins and model the clock gate cells alike, and the
 third job opens the SRAMs, clock gates and the reset synchronizers' two kit
 cells into ports on both sides, which asks more. The third job leaves
-``scan_en`` free, which also asks more. The first and fourth jobs run in the
+``scan_en`` free, which also asks more. The first job and job 4a run in the
 same mode (each power-up of the netlist acts as one of the RTL, whose unset
-registers take whatever values serve) and pair the RTL's registers with the
-netlist's through the same release stages, and every release register keeps
-its name in the reference netlist.
+registers take whatever values serve). The first job pairs the release RTL's
+registers with the release netlist's through the release stages, and every
+release register keeps its name in the reference netlist. Job 4a pairs the
+patched RTL's registers with the guided netlist's through the guided
+synthesis's stages, and job 4b pairs the guided netlist's registers with the
+reference's by name. The guided and the reference netlist hold the same 6,426
+register names, and the step fails if they do not.
 
-One assumption remains. The checker does not show on what it proves each point
-of the first job, so the argument takes the first job's proof of a point to
-rest only on the pairing of registers that both RTL jobs read from the release
+Two assumptions remain. The checker does not show on what it proves each
+point of the first job, so the argument takes the first job's proof of a point
+to rest only on the pairing of registers that it reads from the release
 stages, and not on a property of the reachable states that the patch could
-change.
+change. It also takes the register that the guided stages pair with an RTL
+register in job 4a to be the guided netlist's register of that RTL register's
+name, which job 4b then pairs with its namesake.
 
 Figures
 ~~~~~~~
 
-The figures come from ``make eco-equivalence-composed`` with the make files of
-commit ``e7e904f`` and the composing script of ``c3a49ad``, each job on 4
-threads:
+The figures come from ``make eco-equivalence-composed`` with the make files
+and composing script of commit ``62e7855``, in a folder of its own beside the
+earlier run's, each equivalence job on 4 threads on a machine shared with a
+release run. The target ended with exit 0 after 2,853 s:
 
 ==============================================  ==========================================  ===========
 Job                                             Result                                      Wall time
 ==============================================  ==========================================  ===========
-release RTL against the release netlist         equivalent, 912 of 912 compare points       51 s
-release netlist, padded, against the            13,616 compare points, 10 differ, none      4 s
+release RTL against the release netlist         equivalent, 912 of 912 compare points       62 s
+release netlist, padded, against the            13,616 compare points, 10 differ, none      5 s
 reference netlist                               open
-release RTL against patched RTL                 13,692 outputs, 18 points changed or added  22 s
-patched RTL against the reference netlist       no answer, 629 compare points open at the   1,191 s
-                                                budget of 1,200 s, none differs
+release RTL against patched RTL                 13,692 outputs, 18 points changed or added  21 s
+release synthesis again                         the release's netlist, byte for byte        29 s
+guided synthesis                                277 of 290 operators built as the           26 s
+                                                release built them
+4a: patched RTL against the guided netlist      equivalent, 912 of 912 compare points       413 s
+4b: guided netlist against the reference        equivalent, 13,616 of 13,616 compare        2,287 s
+netlist                                         points, none open
 ==============================================  ==========================================  ===========
 
 The edit and the patch change the same points: the data inputs of STATUS bit 2
 (``u_status_source.data_held[2]``) and of the read shift register's bit 3, and
 the data and clock inputs of the eight new registers (the three stages of the
 saturated mark, ``saturated_correction``, ``status_limit``, BYPASS bit 3 and
-its held and core copies of the configuration word). The last job finds no
-point that differs, but the checker names only 24 of its 629 open points (all
-data inputs of ``angle_product[0]`` and ``angle_product[2]``, which no other job
-changed). The rest go unnamed, so the run does not show that the changed
-points are proved, and the step fails there. It still fails at the tracker's
-products, as the first chain does.
+its held and core copies of the configuration word). Job 4b left no point open,
+so the 18 points of C are proved through the guided netlist and no point rests
+on the first job alone. The guided netlist is the same file, byte for byte, as
+the one that ``make eco-equivalence`` builds.
 
-On a copy of the reference netlist in which STATUS bit 3 also takes the flag,
-the same target stopped after 85 s: the netlist job found 11 points that
-differ, the RTL job the same 18 as before, and the script named
-``data_held[3]`` as changed in the netlists only. It also stops on a report
-with a line that it can't read.
+Job 4b took 2,287 s of its budget of 2,400 s. A first run of the same job, on
+the guided netlist that ``make eco-equivalence`` had left, was equivalent
+after 1,332 s on a machine less loaded. The first chain's last job compares
+the same two netlists with ``scan_out`` kept, ``scan_en`` free, the glitch
+check on and the full search, and left 57 of 13,624 points open at the same
+budget. Job 4a took 56 s in the bad case below and 53 to 150 s in the first
+chain.
+
+The chain's first form proved the patched RTL straight against the reference
+netlist in the form of the first job. That job left 629 compare points open
+at 1,200 s and named only 24 of them (data inputs of ``angle_product[0]`` and
+``angle_product[2]``), so it could not show the changed points proved, and
+it is no longer run.
+
+The chain fails on two bad copies of the reference netlist, each run with the
+make files of ``62e7855``:
+
+==============================================  ==========================================  ===========
+Copy of the reference netlist                   Where the chain stopped                     Wall time
+==============================================  ==========================================  ===========
+STATUS bit 3 also takes the flag                the netlist job found 11 points that        94 s
+                                                differ and the RTL job the same 18 as
+                                                before, so ``data_held[3]`` changed in the
+                                                netlists only
+flag gate ``eco1_limit_taken`` changed from     steps 1 to 3 and 4a passed, and job 4b      2,598 s
+NOR2 to NAND2                                   found the data input of ``status_limit``
+                                                different (85 points left open)
+==============================================  ==========================================  ===========
+
+In both the script ended with exit 1 and ``make`` with exit 2. The script
+also stops on a report with a line that it can't read, on a guided netlist
+with a register renamed, and on a job 4b report that lists a changed point as
+open.
 
 State of the step
 -----------------
 
-Four methods were tried, each from a different start, and all four miss:
+Four methods were tried, each from a different start. Three miss, and the
+fourth proves the reference netlist:
 
 #. A synthesis that builds each operator as the release's run built it:
    the patched RTL is proved against it, but the last job, that netlist
@@ -334,10 +381,12 @@ Four methods were tried, each from a different start, and all four miss:
 #. A proof unit by unit is not possible: synthesis writes one flat netlist
    and optimizes across the units' borders.
 #. The composed chain through the release: the release RTL is proved against
-   its netlist, and the edit and the patch change the same 18 points, but the
-   patched RTL against the reference netlist leaves 629 compare points open at
-   1,200 s and names only 24 of them, so the changed points can't be shown
-   proved.
+   its netlist, the edit and the patch change the same 18 points, and the
+   patched RTL is proved against the guided netlist and that netlist against
+   the reference netlist in all 13,616 compare points (commit ``62e7855``,
+   2,287 s of a budget of 2,400 s). ``make eco-equivalence-composed`` ended
+   with exit 0. Its first form, the patched RTL straight against the
+   reference netlist, named only 24 of its 629 open points.
 
 An open tool was also tried where the checker found no answer: the guided
 and the reference netlist, each flattened into Liberty logic with every
@@ -345,10 +394,12 @@ flip-flop, clock gate and macro cut into inputs and outputs by name, joined
 in one miter of 472,439 AND nodes by Yosys and given to ABC's ``&cec``.
 It had no answer after 30 minutes, and its script was not kept.
 
-The best figure is the first chain's, 57 of 13,624 points open, which is
-why that chain stays in ``make signoff``. What limits it is the tracker's
-gain products: the guided and the reference netlist map them to different
-cells (553 against 571 cells before ``angle_product[1][20]``), and even a
-choices file that matched all 290 operators by shape left 118 points open
-after 1,200 s. The step is listed as open in the README, and ``make
-signoff`` ends with exit 2 on it alone.
+Of the chains that miss, the first leaves the fewest points open (57 of
+13,624), at the tracker's gain products, which the guided and the reference
+netlist map to different cells (553 against 571 cells before
+``angle_product[1][20]``). Even a choices file that matched all 290
+operators by shape left 118 points open after 1,200 s. The composed chain
+compares the same two netlists with ``scan_out`` removed and ``scan_en`` held
+at 0, as all its jobs do, and closes them within its budget, with 113 s to
+spare in the run above. ``make signoff`` still runs the first chain, so it
+still ends with exit 2 on this step.
