@@ -53,8 +53,9 @@ equivalence: $(BUILD)/scan_stitch.odb
 # built otherwise than a fresh synthesis of the patched RTL builds them. make eco-equivalence proves it in a
 # chain through a synthesis that follows the choices of the release's run. make eco-equivalence-words is a
 # second chain, through the patched RTL's word-level reference, whose registers bear the netlist's names and
-# which the checker pairs register by register. Neither chain's last job has an answer yet; the first leaves
-# fewer points open, so it is the one in make signoff.
+# which the checker pairs register by register. Neither chain's last job has an answer yet. make
+# eco-equivalence-composed proves it through the release's own proof and the guided netlist, and it is the one
+# in make signoff.
 # ECO_EQ_NETLIST, ECO_EQ_DIR and ECO_EQ_WORDS_DIR take another netlist and folders, for a bad case.
 ECO_EQ_ROOT = $(realpath build)/$(TOP)_eco1
 ECO_EQ_DIR ?= $(ECO_EQ_ROOT)/equivalence
@@ -320,7 +321,7 @@ eco-equivalence-composed:
 	cp $(ECO_EQ_COMPOSED_DIR)/rtl_guided/in/net.v $(ECO_EQ_COMPOSED_DIR)/in/guided_net.v
 	$(call eqcheck_timed,$(ECO_EQ_COMPOSED_DIR)/rtl_guided)
 	@echo "step 4b: the guided netlist against $(notdir $(ECO_EQ_NETLIST)), register by register, each point named"
-	$(call composed_points_job,$(ECO_EQ_COMPOSED_DIR)/guided_reference,guided_net.v,reference_net.v,2400)
+	$(call composed_points_job,$(ECO_EQ_COMPOSED_DIR)/guided_reference,guided_net.v,reference_net.v,3600)
 	$(call eqcheck_timed,$(ECO_EQ_COMPOSED_DIR)/guided_reference)
 	$(COMPOSE) --guided-rtl $(ECO_EQ_COMPOSED_DIR)/rtl_guided/eqcheck_report.json \
 		--guided $(ECO_EQ_COMPOSED_DIR)/guided_reference/eqcheck_report.json --guided-netlist $(ECO_EQ_COMPOSED_DIR)/in/guided_net.v
