@@ -235,7 +235,7 @@ ECO_BESIDE := $(ECO_BUILD)/beside
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_VIEWS)/$(TOP).lef $(ECO_BUILD)/synth.v $(ECO_BUILD)/synth_patched.v
 	@rm -rf $(ECO_BESIDE) && mkdir -p $(ECO_BESIDE)
 	{ part=0; $(MAKE) --no-print-directory eco-synthesis-equivalence || part=1; \
-		$(MAKE) --no-print-directory eco-equivalence || part=1; echo $$part > $(ECO_BESIDE)/equivalence.status; \
+		$(MAKE) --no-print-directory eco-equivalence-composed || part=1; echo $$part > $(ECO_BESIDE)/equivalence.status; \
 	} > $(ECO_BESIDE)/equivalence.log 2>&1 & \
 	{ part=0; ECO=$(ECO) LAYOUT="$(LAYOUT)" bash eco/own_checks.sh || part=1; \
 		$(MAKE) --no-print-directory -C $(ECO) -f $(CURDIR)/Makefile views-readback-only || part=1; echo $$part > $(ECO_BESIDE)/checks.status; \
