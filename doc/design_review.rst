@@ -325,7 +325,8 @@ The plan's section "Four-lane derivative" was reviewed against the
 specification and the released design's measured figures, across the
 outline, the broadcast, the clock insertion, the drop, the pin pitch, the
 throughput, the pairing and the loop latency. The plan was fixed as stated
-before the derivative was built.
+before the derivative was built. D5 was found later, at the derivative's
+first sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -362,9 +363,11 @@ before the derivative was built.
      - The release's die goal of 17,428 um2 would fail the derivative's die
        of about 18,500 um2 at its first placement.
      - minor
-     - The derivative's locked limits hold no outline, and its
-       configuration holds its own die as a goal on ``die_area_um2``.
-     - the derivative's first sign-off
+     - The derivative's locked limits held no outline, so its
+       configuration held its own die as a goal on ``die_area_um2``. Once
+       the die was fixed, the locked limits took the goal (at most
+       18,760 um2) and the configuration dropped its own.
+     - the derivative's first sign-off, and each sign-off since
      - passes, 18,760 um2 against the goal of 18,760
    * - D4
      - ``in_*`` and ``out_*`` are 113 and 129 pins with the valid pins, so
@@ -376,3 +379,20 @@ before the derivative was built.
      - the floorplan check on the derivative, with ``in_valid`` moved to
        the east edge as a bad case
      - passes, every pin on its edge; the moved pin is caught
+   * - D5
+     - The locked testbench reaches four lanes only under ``TB_LANES``,
+       which also sets the top's ``LANES`` parameter. The derivative's
+       netlists and its mutated RTL have no such parameter, and sign-off's
+       design check refuses the override, so design, gatesim, mutants,
+       power and ir stayed open, and two own scripts stood in for sign-off
+       checks.
+     - serious
+     - ``l4/bench.patch``, applied after ECO 1's bench patch, instantiates
+       the top without the override, since the derivative's RTL defaults
+       to four lanes. The locked testbench and ECO 1's bench patch stay
+       unchanged, and the two stand-in scripts and their cases are removed.
+     - SIGNOFF PASS of ``whinchat_sopt_l4`` with design, gatesim, mutants,
+       power and ir passing and no pending row, in the release 2.0 run
+     - passes: in the release 2.0 run at ``3682a0a``, ``SIGNOFF PASS
+       whinchat_sopt_l4`` with 28 passed, gatesim 24 of 24, mutants 30 of
+       30 and 18 of 20, power 37.35 mW, drop 1.73%, and no pending row

@@ -13,7 +13,8 @@ sign-off of both releases in a clean clone of commit ``8fb32c8``, and the
 views are the ones that ``make eco-views`` writes from that run's ECO
 database. Release 1.0's views, from commit ``b262ee3``, differ only in the
 two register bits below, the scan chains and the figures of the release
-run record.
+run record. Release 2.0 is the four-lane derivative, and section
+"Four-lane derivative" gives its views and figures.
 
 Views
 -----
@@ -66,8 +67,9 @@ are placed on the die edge:
 Edge       Pins                                                   Layers
 =========  =====================================================  ======================
 west       ``in_data``, ``in_valid``, each lane at its own band   M4 (52), M6 (33)
-east       ``out_data``, ``out_valid`` in the lower two thirds,   M4 (99), M6 (63)
-           ``eq_data``, ``eq_valid`` in the upper third
+east       ``out_data``, ``out_valid`` at the rotator bands in    M4 (99), M6 (63)
+           the south, ``eq_data``, ``eq_valid`` in the upper
+           third
 south      ``core_clk`` and ``core_rst_n`` at the west end,       M5 (25), M7 (15)
            scan and test pins, then the ring pins to the east
 =========  =====================================================  ======================
@@ -237,33 +239,58 @@ testbench (``make lanes``) but have never been placed or routed.
 Four-lane derivative
 --------------------
 
-``whinchat_sopt_l4`` is release 1.1's design at LANES = 4, laid out from
-its own netlist on its own outline (plan, section "Four-lane derivative").
-Its top module, clocks, resets, register map and scan ports keep their
-names. ``make l4-views`` writes its views, with the names of the table in
-section "Views", into ``build/whinchat_sopt_l4/build/whinchat_sopt/views``,
-and ``make l4-views-readback`` reads them back. Every figure here comes
-from the run record "Four-lane sign-off".
+Release 2.0 is the four-lane derivative ``whinchat_sopt_l4``. It is
+release 1.1's design at LANES = 4, laid out from its own netlist on its own
+outline (plan, section "Four-lane derivative"), and it carries the
+specification's 2 GBd. Its top module, clocks, resets, register map and
+scan ports keep their names, and only the sample buses are wider. Every
+figure here comes from the release 2.0 run at commit ``3682a0a``.
 
-The die is 149.742 x 125.280 um (18,760 um2), the core inset by 1.08 um.
-The sample buses are wider, and the other pins are where the release has
-them:
+Views
+~~~~~
+
+``make l4-views`` writes the views, with the names and content of the table
+in the release's section "Views", into
+``build/whinchat_sopt_l4/build/whinchat_sopt/views``, and ``make
+l4-views-readback`` reads each one back. In the release 2.0 run every view
+read back, and the timing models agreed with flat timing at the ports within
+0.55 ps (``out_data`` setup at the slow and typical corners). The notes of
+that section hold for
+the derivative too. The GDS holds the SRAMs as empty cells, so you merge
+the memory's own layout at the top, and the timing models hold the 5% OCV
+derates of the constraints.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 149.742 x 125.280 um (18,760 um2) with the origin at its
+lower-left corner, and the core is inset by 1.08 um on every side. The LEF
+gives VDD and VSS as 18 straps each on M9, 2.0 um wide at a pitch of
+8.1 um, and obstructions over the whole die on M1 to M9. Its 347 signal
+pins lie on three edges of the die:
 
 =========  =====================================================  ======================
 Edge       Pins                                                   Layers
 =========  =====================================================  ======================
-west       ``in_data`` (112 bits), ``in_valid``, each lane at     M4 (68), M6 (45)
-           its own band
-east       ``out_data`` (128 bits), ``out_valid`` in the lower    M4 (106), M6 (88)
-           two thirds, ``eq_data``, ``eq_valid`` in the upper
-           third
-south      as in the release                                      M5 (23), M7 (17)
+west       ``in_data`` (112 bits) and ``in_valid`` from y = 5.3   M4 (68), M6 (45)
+           to 28.3 um, each lane at its own band
+east       ``out_data`` (128 bits) and ``out_valid`` from         M4 (106), M6 (88)
+           y = 1.7 to 28.3 um, ``eq_data`` and ``eq_valid``
+           from y = 95.9 to 120.6 um
+south      ``core_clk`` and ``core_rst_n`` at x = 4.0 um, the     M5 (23), M7 (17)
+           scan and test pins from x = 84.6 to 114.6 um, then
+           the ring pins up to x = 136.2 um
 =========  =====================================================  ======================
 
-Lane 0 enters and leaves at the top of the four rotator bands and lane 3
-at the bottom. The supply straps are those of the release's grid over the
-larger die. The drop figure assumes bumps at these points, nine for each
-net:
+Lane 0 enters and leaves at the top of its edge's bands and lane 3 at the
+bottom, so the DSP's lane order runs from north to south on both edges.
+
+Power
+~~~~~
+
+The block has the release's supply, VDD at 0.7 V with VSS, on an M8 and M9
+mesh over the larger die. The static drop figure assumes bumps on the M9
+straps at these points, nine for each net:
 
 =====  =========================================================
 Net    Supply points on M9 (x, y in um)
@@ -272,6 +299,89 @@ VDD    x = 22.48, 71.08 and 127.78, each at y = 20.9, 62.6 and 104.4
 VSS    x = 19.28, 67.88 and 124.58, each at y = 20.9, 62.6 and 104.4
 =====  =========================================================
 
-The scan chains hold 947 flops each on chains 0 to 5, 945 on chain 6 and
-252 on chain 7 (``ring_clk``). The loop latency is 21 cycles, as in the
-release.
+The drop figure below holds for supply fed at exactly these points. If the
+parent's bumps or straps feed the block elsewhere, you should run the drop
+analysis again at the top.
+
+=============================================  ==========================
+Figure (release 2.0 run)                       Value
+=============================================  ==========================
+power at the typical corner, workload          37.3 mW
+static drop, worst rail                        1.73% (VSS), 1.29% (VDD)
+=============================================  ==========================
+
+The power figure comes from the activity of the testbench's sustained
+workload at four lanes. Of it, 14.6 mW is the four SRAMs, their typical
+Liberty's own power with the specification's 2 mW added for each, and
+leakage is 0.67 mW. The worst drop is 12.1 mV on VSS and 9.06 mV on VDD.
+
+Clocks
+~~~~~~
+
+The clocks enter where the release has them, and the parent needs no
+relation between them. Balance the parent's tree against the insertion
+delays below, the earliest and the latest arrival of the rising edge over
+the 6,637 clock pins of ``core_clk`` (registers and SRAMs) and the 254 of
+``ring_clk``. They run from the block's clock pin, without the constraints'
+driving cell, and include the derates. The timing models' clock tree arcs
+give the same figures. With the ``BUFx8_ASAP7_75t_R`` driver of the
+constraints, the latest ``core_clk`` arrival is 205.9 ps at the slow corner
+and 132.3 ps at the fast one.
+
+=======  =====================  =====================  =====================
+Corner   ``core_clk``           SRAM clock pins        ``ring_clk``
+=======  =====================  =====================  =====================
+slow     142.1 to 192.3 ps      142.1 to 183.6 ps      82.9 to 99.9 ps
+typical  113.1 to 149.1 ps      113.1 to 144.3 ps      64.7 to 77.7 ps
+fast     97.7 to 126.9 ps       97.9 to 123.9 ps       55.1 to 66.2 ps
+=======  =====================  =====================  =====================
+
+Port budgets
+~~~~~~~~~~~~
+
+The derivative is timed with the release's functional and shift
+constraints, unchanged, so the budgets, drivers and loads of the release's
+section "Port budgets" hold at its pins. Nothing in the constraints depends
+on the lane count. They name the sample buses by wildcard, so the budgets
+of ``in_data`` and ``out_data`` cover every bit of the wider buses, and
+they take the mean clock arrival at the derivative's own port registers.
+
+Test
+~~~~
+
+The derivative has the release's eight scan chains, stitched by location
+after placement, with seven on ``core_clk`` and one on ``ring_clk``. Only
+their lengths differ:
+
+==============  ==========  ==========================
+Chain           Clock       Flops, release 2.0
+==============  ==========  ==========================
+0 to 5          core_clk    947 each
+6               core_clk    945
+7               ring_clk    252
+==============  ==========  ==========================
+
+Every ``core_clk`` chain has an odd length, so each one returns its pattern
+inverted, and chain 7 returns its pattern as it went in. You shift them as
+the release's section "Test" describes.
+
+Timing and latency
+~~~~~~~~~~~~~~~~~~
+
+The release 2.0 run met every budget over both modes and all three
+corners, and the testbench measured the loop latency from the last counted
+pair of a window on ``eq_data`` to the first output that carries its
+correction:
+
+=============================================  ===================================
+Figure (release 2.0 run)                       Value
+=============================================  ===================================
+worst setup slack                              +38.6 ps (functional mode, slow)
+worst hold slack                               +10.5 ps (shift mode, fast)
+loop latency                                   21 core cycles (specification 24)
+=============================================  ===================================
+
+As in the release, the SRAM's Liberty is typical only. The timing of the
+memory's own paths, its 14.6 mW share of the power and the drop at its
+pins rest on it and are estimates, and the constraints derate its cells by
+10% early and late to cover the other corners.
