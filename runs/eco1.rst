@@ -401,5 +401,8 @@ netlist map to different cells (553 against 571 cells before
 operators by shape left 118 points open after 1,200 s. The composed chain
 compares the same two netlists with ``scan_out`` removed and ``scan_en`` held
 at 0, as all its jobs do, and closes them within its budget, with 113 s to
-spare in the run above. ``make signoff`` still runs the first chain, so it
-still ends with exit 2 on this step.
+spare in the run above. ``make signoff`` now runs the composed chain, with
+the budget of its last job raised to 3,600 s. In the release 2.0 run it
+passed beside the ECO's sign-off (step 4b equivalent after 1,392 s), and
+``make signoff`` ended with exit 0 for the first time (run record "Release
+2.0 run").
