@@ -53,7 +53,20 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*_ASAP7_75t_R}]
 
 # Build for the clock
-synthesize -stages $out/stages
+# A level's flow settings may ask for another goal or effort (SYNTH_GOAL, SYNTH_EFFORT). gatesyn meets the
+# clock first under either, and the goal area maps the paths with slack for area.
+set goals {}
+if {[file readable flow/config.mk]} {
+    set file [open flow/config.mk]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^SYNTH_(GOAL|EFFORT)\s*=\s*(\S+)\s*$} $line -> name value]} {
+            dict set goals -[string tolower $name] $value
+        }
+    }
+    close $file
+}
+if {[dict size $goals]} { puts "synthesize with [dict get $goals]" }
+synthesize -stages $out/stages {*}$goals
 
 # Write the netlist and reports
 write_netlist -flat -paths $out/synth.v
