@@ -29,7 +29,7 @@ puts "Swapped $swapped clock gates"
 # A gate whose registers spread over more than 30 um is copied, one copy for each strip of its registers
 # ordered along the longer side, so that no branch behind a gate has to cross the block.
 set db_block [ord::get_db_block]
-set span_limit [expr {30 * [$db_block getDbUnitsPerMicron]}]
+set span_limit [expr {[setting_or CTS_GATE_SPAN 30] * [$db_block getDbUnitsPerMicron]}]
 set copies 0
 foreach gate [$db_block getInsts] {
     set master [$gate getMaster]
@@ -78,8 +78,15 @@ detailed_placement
 # Build the trees of core_clk and ring_clk
 # Every register and SRAM sits behind one clock gate, so the builder balances the gated branches
 # against each other from the gates' clock pins. The skew bound leaves a reserve for routing.
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50
+set tree_options [list -buf_list [setting_or CTS_BUF_LIST {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}] \
+    -root_buf [setting_or CTS_ROOT_BUF BUFx16f_ASAP7_75t_SL] -max_skew 50]
+foreach {name option} {CTS_CLUSTER_SIZE -sink_clustering_size CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter
+        CTS_BUF_DISTANCE -distance_between_buffers CTS_MAX_SLEW -max_slew} {
+    set value [setting_or $name ""]
+    if {$value ne ""} { lappend tree_options $option $value }
+}
+puts "clock_tree_synthesis $tree_options"
+clock_tree_synthesis {*}$tree_options
 estimate_parasitics -placement
 
 # Balance each SRAM against the registers

@@ -39,9 +39,11 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 }
 
 # Save the final layout
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+# With power recovery in the flow settings, the recovery stage saves the final layout from this one.
+set saved [expr {[setting_or POWER_RECOVERY 0] ? "eco" : "final"}]
+write_db $build/$saved.odb
+write_def $build/$saved.def
+write_verilog $build/$saved.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 # Report the final timing

@@ -41,6 +41,13 @@ proc setting {name} {
     dict get $::flow_settings $name
 }
 
+# Read an optional setting
+# The power measures of one level are switched on this way, and the default keeps every other level as it is.
+proc setting_or {name default} {
+    if {![dict exists $::flow_settings $name]} { return $default }
+    dict get $::flow_settings $name
+}
+
 # Shared settings
 set aspect 1.2
 set channel 6.0
