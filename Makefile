@@ -25,7 +25,7 @@ define stamp
 endef
 
 # Synthesis
-$(BUILD)/synth.sum: $(RTL) $(HEADERS) constraints/func.sdc tools/synth.tcl FORCE
+$(BUILD)/synth.sum: $(RTL) $(HEADERS) constraints/func.sdc tools/synth.tcl flow/config.mk FORCE
 	$(stamp)
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	$(SYNTHESIS) $(BUILD) $(RTL) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
@@ -50,9 +50,23 @@ $(BUILD)/%.odb: $(BUILD)/%.sum
 	$(LAYOUT) flow/$*.tcl > $(BUILD)/$*.log 2>&1 || { tail -20 $(BUILD)/$*.log; exit 1; }
 
 # The ECO stage saves the final layout
+# Where the flow settings set POWER_RECOVERY = 1, it saves eco.odb and the recovery stage saves the final layout.
+POWER_RECOVERY := $(shell sed -n 's/^POWER_RECOVERY *= *//p' flow/config.mk 2>/dev/null | tail -1)
+ifeq ($(POWER_RECOVERY),1)
+# Sessions of their own time the shift mode before and after it, and the stage fails if shift hold fell.
+$(BUILD)/recover.sum: $(BUILD)/eco.odb flow/recover.tcl flow/recover_shift.tcl constraints/shift.sdc
+$(BUILD)/final.odb: $(BUILD)/recover.sum
+	@echo "running recover"
+	RECOVER_STAGE=eco $(LAYOUT) flow/recover_shift.tcl > $(BUILD)/recover_shift_eco.log 2>&1 || { tail -20 $(BUILD)/recover_shift_eco.log; exit 1; }
+	$(LAYOUT) flow/recover.tcl > $(BUILD)/recover.log 2>&1 || { tail -20 $(BUILD)/recover.log; exit 1; }
+	RECOVER_STAGE=final $(LAYOUT) flow/recover_shift.tcl > $(BUILD)/recover_shift_final.log 2>&1 \
+		|| { tail -20 $(BUILD)/recover_shift_final.log; rm -f $@; exit 1; }
+	grep -hE '^(Shift hold|pass|FAIL)' $(BUILD)/recover_shift_eco.log $(BUILD)/recover_shift_final.log
+else
 $(BUILD)/final.odb: $(BUILD)/eco.sum
 	@echo "running eco"
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+endif
 $(BUILD)/%.def: $(BUILD)/%.odb ;
 
 floorplan: $(BUILD)/pdn.odb
@@ -67,6 +81,7 @@ route: $(BUILD)/route.odb
 
 final: $(BUILD)/final.odb
 	grep -E '^worst slack|^tns|slack:|ECO|No repair|Design area' $(BUILD)/eco.log
+	$(if $(filter 1,$(POWER_RECOVERY)),grep -E '^(Start|Left out|Pass|Recovery|Cells by flavor)' $(BUILD)/recover.log)
 
 # GDS of the final layout
 $(BUILD)/gds.sum: $(BUILD)/final.def flow/gds.py
@@ -331,6 +346,88 @@ l4-signoff: l4-views
 	$(call report_beside,$(L4_BESIDE),checks); \
 	exit $$status
 
+# Low-power four-lane block whinchat_sopt_l4lp
+# Its sources are the derivative's with one more RTL patch, and its flow settings are the derivative's followed
+# by its own (l4lp/config.mk), which switch on the power measures of the shared scripts.
+L4LP := build/$(TOP)_l4lp
+L4LP_BUILD := $(L4LP)/build/$(TOP)
+L4LP_PATCHES := $(L4_PATCHES) l4lp/rtl.patch
+L4LP_MAKE = $(MAKE) --no-print-directory -C $(L4LP) -f $(CURDIR)/Makefile
+.PHONY: l4lp-sources l4lp-synth l4lp-floorplan l4lp-place l4lp-cts l4lp-route l4lp-final l4lp-gds l4lp-views
+.PHONY: l4lp-views-readback l4lp-own-checks l4lp-signoff l4lp-picture l4lp-ci-flow l4lp-check-floorplan l4lp-equivalence
+
+$(L4LP)/sources.sum: $(L4LP_PATCHES) $(ECO_SOURCES) l4/config.mk l4lp/config.mk l4lp/design.json l4/loop_latency.txt FORCE
+	$(stamp)
+$(L4LP)/design.json: $(L4LP)/sources.sum
+	rm -rf $(L4LP)/rtl $(L4LP)/model $(L4LP)/tests $(L4LP)/cases $(L4LP)/flow $(L4LP)/runs $(L4LP)/design.json
+	mkdir -p $(L4LP_BUILD) $(L4LP)/flow $(L4LP)/runs
+	cp -r rtl model tests $(L4LP)/
+	for patch in $(L4LP_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -p1 --forward --no-backup-if-mismatch -d $(L4LP) < $$patch || exit 1; \
+	done
+	for script in flow/*; do ln -sfn $(CURDIR)/$$script $(L4LP)/$$script; done
+	rm $(L4LP)/flow/config.mk
+	cat l4/config.mk l4lp/config.mk > $(L4LP)/flow/config.mk
+	for link in constraints tools; do ln -sfn $(CURDIR)/$$link $(L4LP)/$$link; done
+	cp l4/loop_latency.txt $(L4LP)/runs/loop_latency.txt
+	cd $(L4LP) && python3 model/vectors.py --lanes 4 --out cases > vectors.log 2>&1 || { tail -5 vectors.log; exit 1; }
+	tail -1 $(L4LP)/vectors.log
+	sed 's|build/$(TOP)_l4lp/||g' l4lp/design.json > $@
+l4lp-sources: $(L4LP)/design.json
+
+# Stages of the level, run by the release's rules in the copy
+l4lp-synth: $(L4LP)/design.json
+	$(L4LP_MAKE) synth
+	grep -E '^Chip area|cells$$' $(L4LP_BUILD)/synth.log | tail -3
+l4lp-floorplan: l4lp-synth
+	$(L4LP_MAKE) floorplan
+l4lp-place: l4lp-floorplan
+	$(L4LP_MAKE) place
+l4lp-cts: l4lp-place
+	$(L4LP_MAKE) cts
+l4lp-route: l4lp-cts
+	$(L4LP_MAKE) route
+l4lp-final: l4lp-route
+	$(L4LP_MAKE) final
+l4lp-gds: l4lp-final
+	$(L4LP_MAKE) gds
+l4lp-views: l4lp-gds
+	$(L4LP_MAKE) views
+l4lp-ci-flow: l4lp-synth
+	$(L4LP_MAKE) ci-flow
+l4lp-check-floorplan: l4lp-ci-flow
+	$(L4LP_MAKE) check-floorplan
+l4lp-equivalence: l4lp-ci-flow
+	$(L4LP_MAKE) equivalence
+
+# Views, their read-back and the project's own checks on the level's layout
+l4lp-views-readback: l4lp-views
+	$(L4LP_MAKE) views-readback-only
+l4lp-own-checks: l4lp-gds
+	L4LP=$(L4LP) LAYOUT="$(LAYOUT)" bash l4lp/own_checks.sh
+
+# Pictures of the level's placed and routed layout
+l4lp-picture: l4lp-gds
+	for stage in place_detail final; do \
+		QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(L4LP_BUILD)/$$stage.def PICTURE_WIDTH=600 PICTURE=$(L4LP_BUILD)/$$stage.png \
+			openroad -no_splash -no_init -exit flow/picture.tcl > $(L4LP_BUILD)/picture.log 2>&1 || exit 1; \
+	done
+	magick $(L4LP_BUILD)/place_detail.png $(L4LP_BUILD)/final.png +append -colors 16 PNG8:doc/l4lp_layout.png
+	ls -l doc/l4lp_layout.png
+
+# Sign-off of the level, its own checks and the read-back of its views, side by side
+L4LP_SIGNOFF_OUT ?= build/signoff_l4lp
+L4LP_BESIDE := $(L4LP_BUILD)/beside
+l4lp-signoff: l4lp-views
+	@rm -rf $(L4LP_BESIDE) && mkdir -p $(L4LP_BESIDE)
+	{ part=0; L4LP=$(L4LP) LAYOUT="$(LAYOUT)" bash l4lp/own_checks.sh || part=1; \
+		$(L4LP_MAKE) views-readback-only || part=1; echo $$part > $(L4LP_BESIDE)/checks.status; \
+	} > $(L4LP_BESIDE)/checks.log 2>&1 & \
+	signoff run signoff/$(TOP)_l4lp.toml --out $(L4LP_SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; wait; \
+	$(call report_beside,$(L4LP_BESIDE),checks); \
+	exit $$status
+
 # Sign-off of the whole block, the project's own checks and the read-back of the views
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT ?= build/signoff_full
@@ -356,10 +453,11 @@ release-signoff: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef $(BUILD)/cts.odb
 	$(call report_beside,$(BESIDE),checks); \
 	exit $$status
 
-# Every level: the derivative first, since it reads no database of the releases, then release 1.0 and ECO 1
+# Every level: the low-power block and the derivative first, since they read no database of the releases,
+# then release 1.0 and ECO 1
 # Each level's wall time is printed with its result.
 signoff:
-	@status=0; for level in l4-signoff release-signoff eco-signoff; do \
+	@status=0; for level in l4lp-signoff l4-signoff release-signoff eco-signoff; do \
 		start=$$(date +%s); \
 		$(MAKE) --no-print-directory $$level; result=$$?; \
 		echo "=== $$level: exit $$result after $$(( $$(date +%s) - start )) s"; \

@@ -396,3 +396,170 @@ first sign-off.
      - passes: in the release 2.0 run at ``3682a0a``, ``SIGNOFF PASS
        whinchat_sopt_l4`` with 28 passed, gatesim 24 of 24, mutants 30 of
        30 and 18 of 20, power 37.35 mW, drop 1.73%, and no pending row
+
+Release 2.1 review
+------------------
+
+The plan's section "Power recovery of the four-lane block" was reviewed
+against the specification and release 2.0's measured power. Findings P1 to
+P5 were found before the measures were made, and the plan was fixed as
+stated. The measures themselves were then reviewed before the RTL patch
+landed, against the budgets and at the mode changes (scan shift with
+``test_enable``, each reset alone, bypass and flush); those findings are
+Q1 onwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - P1
+     - The power goal and every power setting would sit in the level's own
+       configuration, which is not locked. A window that ends at 4,000 ns
+       measures only the slow start of the workload's rotation, and one
+       that starts inside the 860 ns of reset and configuration, or
+       another bench run, moves ``power_mw`` on the same netlist.
+     - serious
+     - The level's locked limits include the derivative's and hold the
+       power mode and corner, the goal of at most 34.0 mW and a goal of
+       exactly 8,860 ns on ``workload_ns``. The level's configuration sets
+       no window and no other workload.
+     - the level's sign-off with its lock and goals
+     - STATE-P1
+   * - P2
+     - Nearly every core register already sits behind a gate enabled by
+       its load condition, so a rule that gates only registers which hold
+       gated nothing. The groups that hold, the conversion stages and the
+       broadcast copies, sat behind gates tied high, and removing such
+       gates takes a gate delay off their leaves against +11.9 ps of hold at
+       the fast corner and the equal gate depth the tree is balanced for.
+     - serious
+     - Those groups get enables from a changed bit carried beside the
+       conversion pipeline, including the reset wherever a flush shifts on
+       the gated clock. No gate is removed.
+     - the bench's runs with each gate's assertion, the bad-gate case, and
+       the level's hold and clock report
+     - STATE-P2
+   * - P3
+     - The stage scripts and the synthesis script serve all four levels,
+       and release 1.0's database is ECO 1's start. A tree change that
+       saves 0.8 mW moves release 2.0's 37.35 mW beyond its 2% record
+       band, and a mapping change moves every level's cell count, found
+       only in ``make signoff``.
+     - serious
+     - Each flow measure is switched on by a setting that only the level's
+       flow settings carry, and the defaults reproduce the earlier levels.
+     - SIGNOFF PASS of the three earlier levels in the release 2.1 run,
+       with their record checks at the recorded figures
+     - STATE-P3
+   * - P4
+     - Sign-off's design check refuses a bench that reaches inside the
+       design, so an assertion bound beside the locked bench fails CI's
+       first landing, and the RTL's register names do not exist in the
+       netlists.
+     - serious
+     - Each gate's assertion stands in the RTL patch beside the gate.
+       Synthesis and the mutant draw leave it out, and every RTL bench run
+       checks it.
+     - CI's design and bench checks of the level, and the bad-gate case
+     - STATE-P4
+   * - P5
+     - Three minor points. The tree was allowed the specification's 350 ps
+       and 80 ps against the plan's design targets of 300 ps and 60 ps.
+       Clock gates and clock buffers in the SLVT-to-LVT swap add skew,
+       since the gates are SLVT to meet the insertion delay. The tree is
+       already built with the M5 wire RC, and the nets of highest activity
+       are the sample paths, not the coefficient broadcast.
+     - minor
+     - The level's own checks hold the tree to 300 ps and 60 ps. The
+       recovery stage leaves clock gates and clock buffers alone. The tree
+       measure is fewer buffer levels, estimated alone.
+     - the level's own clock report, and the recovery stage's log
+     - STATE-P5
+   * - Q1
+     - The gate assertions were off in reset. With the reset dropped from
+       the J3 sum stage's enable, the flush register does not shift in a
+       reset of the conversion alone, and wrong coefficients reached the
+       lanes for 632 to 3,127 cycles of a unit run before any assertion
+       fired, since the reset cycles are the ones in which the flush input
+       differs from its output.
+     - minor
+     - The assertions also hold in reset. Every enable includes the reset,
+       so a correct gate is open there and the check passes.
+     - the level's gate assertions with a second bad case (the J3 sum
+       enable without the reset), which must fail on ``j3_sum_holds``
+     - STATE-Q1
+   * - Q2
+     - After scan shift and capture with no reset, a held table index that
+       equals the current one and equal toggles leave every stage closed,
+       so a matrix left by the test stays until a table index moves. From
+       an all-ones start with the angles still, the unit kept a zero matrix
+       for 20,000 cycles, where release 2.0 had the identity by cycle 10.
+     - minor
+     - The interface (section "Resets") and the integration notes
+       (release 2.1, test) require the core reset after scan and before
+       functional traffic.
+     - the documented reset after test; the unit run from all ones without
+       a reset shows the case
+     - STATE-Q2
+   * - Q3
+     - The recovery stage guarded hold in the functional mode only. On
+       release 2.0's layout it took the shift-mode hold of the reset pin's
+       path to its synchronizer from 9.17 to 8.27 ps without changing a
+       cell on it, through the re-routes of downsizing rounds that were
+       then taken back.
+     - minor
+     - The stage times the shift mode's constraints too and keeps a hold
+       floor in each mode, and leaves hold and port buffers at their size.
+     - the stage's log with setup and both modes' hold before and after,
+       and the level's sign-off hold in both modes
+     - STATE-Q3
+   * - Q4
+     - The synthesis stamp did not cover the flow settings, so adding the
+       area-mapping setting to a built copy left the old netlist in use.
+     - minor
+     - The synthesis stamp includes the flow settings.
+     - the clean build of the release run
+     - STATE-Q4
+   * - Q5
+     - The reset terms of five enables and the reset on the toggles only
+       add a reload of the identity after a reset, so a mutant of them
+       changes no output, and the draw found one (survivor 101).
+     - minor
+     - The terms stay, because they keep every enable known from the first
+       reset edge in the four-state simulator and keep one rule for every
+       gate. The survivor is argued in the testbench notes.
+     - the level's mutants check
+     - STATE-Q5
+   * - Q6
+     - The patch adds 41 flops, so the chains grow and chain 6 becomes
+       even, which then returns its pattern as it went in, while the
+       integration notes say that every core chain returns it inverted.
+     - minor
+     - The integration notes give release 2.1's chain lengths and parity
+       from its run.
+     - the level's scan shift check and the notes' chain table
+     - STATE-Q6
+   * - Q7
+     - The breakdown priced the changed-bit logic as five flops and one
+       compare, while the patch adds 41 flops.
+     - minor
+     - The run record gives the 41 flops and measures the line after the
+       patch.
+     - the release 2.1 run's power
+     - STATE-Q7
+   * - Q8
+     - Sign-off's bench build passes no option for assertions, and the
+       simulator's older version on the machine drops them without one,
+       so a failing assertion can print BENCH PASS. CI did not run the
+       level's gate assertions.
+     - minor
+     - CI runs ``l4lp/gate_assertions.sh``, which switches the assertions
+       on, and the tool notes give the simulator's version.
+     - CI's log of the gate assertions and both bad cases
+     - STATE-Q8

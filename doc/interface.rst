@@ -262,6 +262,14 @@ ring values within the bound above after they leave it. The angles and
 rates restart at 0, and the fill count restarts. The ring registers, the
 ring copy of STATUS and the forwarding of frames are not disturbed.
 
+Reset after test. In release 2.1 the conversion stages and several
+tracker and delay-line registers load only when their inputs move, and
+their enables are opened by the unit's reset. After scan shift and capture
+you must assert the core reset before functional traffic, because a stage
+whose held state matches its enable's compare keeps a matrix left by the
+test until a table index moves. The earlier releases refill these stages
+within six cycles without a reset.
+
 Ring reset alone. The registers take their reset values, and the core copy
 follows within the bound above, which restarts the fill count if D or
 ``RETURN_SLOT`` was not at its reset value. Any frame in progress is cut. A

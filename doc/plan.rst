@@ -615,6 +615,60 @@ its die: VDD at x = 22.48, 71.08 and 127.78 um and VSS 3.2 um west of
 each, at y = 20.9, 62.6 and 104.4 um. The angle loop keeps its 21 cycles,
 with no register added and no timing exception.
 
+Power recovery of the four-lane block
+-------------------------------------
+
+Release 2.1 (``whinchat_sopt_l4lp``) is the four-lane derivative's
+function at the same clock, outline, pins and limits, with at most 34.0 mW
+at the typical corner on the sustained workload, against release 2.0's
+37.35 mW. Sixteen instances sit in one DSP, so every milliwatt of the block
+counts sixteen times. Its locked limits include the derivative's and add
+the power mode and corner, the goal on ``power_mw`` and a goal of exactly
+8,860 ns on ``workload_ns``, so that the figure comes from the whole
+workload run. Its configuration keeps the derivative's supply points and
+sets no power window.
+
+The sources are the derivative's with one more RTL patch
+(``l4lp/rtl.patch``), applied to a copy after the derivative's patches.
+The testbench and the model that writes the vector sets are locked, because
+the workload's activity is what the level is judged on. The function stays
+bit-exact with the model at four lanes.
+
+Each measure starts from a line of the breakdown of release 2.0's power
+(run record "Power recovery") and is estimated before it is made:
+
+* Clock gating where registers hold. The Jones conversion stages and the
+  coefficient broadcast copies (about 1,000 flops) sat behind gates whose
+  enable was tied high, although their inputs change only when a table
+  index moves. Each stage now carries a toggle bit that flips when it loads,
+  and the stage after it opens while its own toggle differs. The table
+  stage opens when an angle's table index differs from the index it holds.
+  Every enable includes the unit's reset, and a stage opens after a reset
+  until the reset has passed through it, because the flush register shifts
+  on the gated clock. The coefficient sum also opens when the identity
+  choice (bypass or flush) changes. The gates stay where they are, one per
+  group, so every leaf keeps its gate depth, and no stage is added to the
+  loop. Beside each gate an assertion in the RTL checks, in every cycle in
+  which the gate is closed outside reset and scan shift, that the group's
+  data input equals its output. Synthesis and the mutant draw leave the
+  assertions out, and every RTL bench run checks them.
+* Clock tree. Fewer buffer levels and smaller buffers, within the design
+  targets of 300 ps of insertion and 60 ps of skew, which the project's
+  clock report holds the level to.
+* Recovery after closure. A stage after the timing ECO downsizes cells on
+  paths with slack and swaps SLVT cells to LVT, leaving clock gates and
+  clock buffers alone, and checks timing after each pass. It stops at a
+  worst setup slack of +10 ps at the slow corner and never trades hold.
+* Synthesis. Area-oriented mapping where paths have slack.
+
+The stage scripts and the synthesis script are shared by all four levels,
+so each measure is switched on by a setting that only the level's flow
+settings (``l4lp/config.mk``) carry, and the defaults reproduce the
+earlier levels' layouts. Every limit of the derivative holds, with 21
+cycles of loop latency, no register added on the angle loop and no timing
+exception added. The activity comes from a run without cell delays, so a
+measure that only removes glitches does not show in the figure.
+
 RTL freeze
 ----------
 
