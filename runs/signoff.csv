@@ -53,3 +53,21 @@ whinchat_sopt_l4,setup_slack_ns,0.038603
 whinchat_sopt_l4,synth_cells,60669
 whinchat_sopt_l4,timed_endpoints,29130
 whinchat_sopt_l4,wire_length_um,344108
+whinchat_sopt_l4lp,bench_cycles,8000
+whinchat_sopt_l4lp,bench_gbaud,2
+whinchat_sopt_l4lp,bench_lanes,4
+whinchat_sopt_l4lp,bench_loop_latency_cycles,21
+whinchat_sopt_l4lp,cell_area_um2,8853.5
+whinchat_sopt_l4lp,core_area_um2,18170.3
+whinchat_sopt_l4lp,die_area_um2,18759.7
+whinchat_sopt_l4lp,excepted_endpoints,324
+whinchat_sopt_l4lp,exceptions,17
+whinchat_sopt_l4lp,gbaud_per_lane,0.5
+whinchat_sopt_l4lp,hold_slack_ns,0.008926
+whinchat_sopt_l4lp,max_delays_ns,15
+whinchat_sopt_l4lp,period_ns,1
+whinchat_sopt_l4lp,power_mw,33.2981
+whinchat_sopt_l4lp,setup_slack_ns,0.014217
+whinchat_sopt_l4lp,synth_cells,57350
+whinchat_sopt_l4lp,timed_endpoints,29392
+whinchat_sopt_l4lp,wire_length_um,340824
