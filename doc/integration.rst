@@ -385,3 +385,129 @@ As in the release, the SRAM's Liberty is typical only. The timing of the
 memory's own paths, its 14.6 mW share of the power and the drop at its
 pins rest on it and are estimates, and the constraints derate its cells by
 10% early and late to cover the other corners.
+
+Release 2.1
+-----------
+
+Release 2.1 is the low-power four-lane block ``whinchat_sopt_l4lp``. It is
+release 2.0's function at the same clock, outline, pins and constraints,
+with clock gates enabled where registers hold, a smaller clock tree, cells
+swapped to LVT where paths have slack and area-oriented synthesis (plan,
+section "Power recovery of the four-lane block"). Every figure here comes
+from the release 2.1 run at commit ``13be7a1``.
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+The ports, their edges, layers and positions, the LEF's outline, supply
+straps and obstructions, the register map, the resets, the modes and the
+port budgets are release 2.0's, and so are the views' names and the way
+they are written and read back (``make l4lp-views`` and ``make
+l4lp-views-readback``, into ``build/whinchat_sopt_l4lp/build/whinchat_sopt/views``).
+In the release 2.1 run the timing models agreed with flat timing at the
+ports within 0.52 ps (``out_data`` setup at the slow corner). The loop
+latency stays 21 core cycles, and the testbench's outputs are bit-exact
+with release 2.0's on every run.
+
+Clock gates
+~~~~~~~~~~~
+
+No clock gate was removed, and every register still sits behind exactly
+one gate, so every leaf keeps the gate depth that the tree is balanced for:
+
+=====================================  ====================================================  ===============================
+Gates                                  Enable                                                Place
+=====================================  ====================================================  ===============================
+``table_gate``, ``j21_gate``,          a table index moved, carried down the stages as a     ``u_jones_convert``
+``j3_product_gate``,                   toggle, or the reset, the flush or a change of the
+``j3_sum_gate``, ``coef_sum_gate``,    identity choice (these were tied high)
+``broadcast_gate`` of each lane
+``u_write_gate``, ``u_read_gate``      the macro's own write or read enable, in place of     each SRAM wrapper, beside its
+(new)                                  one gate for both clock pins                          macro
+``u_back_product_gate``,               the load of the registers that they copy, a           ``u_kalman_tracker``
+``u_back_angle_gate``,                 configuration copy or a new window, and the reset
+``u_correction_gate``,
+``u_recursion_gate``,
+``u_turn_gate`` (new)
+``u_config_gate`` (new)                a change of D or ``RETURN_SLOT``, the restart after   ``u_delay_line``
+                                       it, and the reset
+=====================================  ====================================================  ===============================
+
+Before the tree is built, a gate whose registers spread over more than
+30 um is copied for each strip of them, as in release 2.0, so the layout
+holds 161 ICGx4 and 8 ICGx8DC cells, against 152 and 4. The tree is built
+of BUFx4 and BUFx8 from a BUFx4 root.
+
+Power
+~~~~~
+
+The supply points and their caveat are release 2.0's (section "Four-lane
+derivative", "Power"). Power is in mW at the typical corner over the whole
+workload run at four lanes:
+
+=============================================  ===========  ===========
+Group                                          Release 2.0  Release 2.1
+=============================================  ===========  ===========
+clock network, buffers and gates               4.35         2.83
+registers                                      8.74         7.18
+combinational logic                            9.64         9.51
+SRAM macros, with the fixed 2 mW each          14.62        13.77
+total                                          37.35        33.30
+leakage, inside the figures above              0.67         0.61
+static drop, worst rail                        1.73% (VSS)  1.71% (VSS)
+static drop, other rail                        1.29% (VDD)  1.26% (VDD)
+=============================================  ===========  ===========
+
+The worst drop is 12.0 mV on VSS and 8.8 mV on VDD. The figure comes from
+activity without cell delays, so glitch power is left out.
+
+Clocks
+~~~~~~
+
+The tree is shallower and its leaves slower than release 2.0's, so the
+insertion delays are later. Balance the parent's tree against these
+arrivals of the rising edge over the 6,683 clock pins of ``core_clk`` and
+the 254 of ``ring_clk``, from the block's clock pin without the driving
+cell, derates included. With the ``BUFx8_ASAP7_75t_R`` driver of the
+constraints, the latest ``core_clk`` arrival is 253.9 ps at the slow corner
+and 151.9 ps at the fast one.
+
+=======  =====================  =====================  =====================
+Corner   ``core_clk``           SRAM clock pins        ``ring_clk``
+=======  =====================  =====================  =====================
+slow     168.3 to 234.4 ps      178.2 to 225.4 ps      112.3 to 133.0 ps
+typical  127.1 to 177.1 ps      136.5 to 170.5 ps      85.3 to 100.4 ps
+fast     103.5 to 145.0 ps      112.8 to 139.2 ps      70.2 to 82.6 ps
+=======  =====================  =====================  =====================
+
+Test
+~~~~
+
+The eight chains are stitched as in release 2.0, and the patch's 46 new
+flops change their lengths:
+
+==============  ==========  ==========================  ==========================
+Chain           Clock       Flops, release 2.0          Flops, release 2.1
+==============  ==========  ==========================  ==========================
+0 to 5          core_clk    947 each                    954 each
+6               core_clk    945                         949
+7               ring_clk    252                         252
+==============  ==========  ==========================  ==========================
+
+Chains 0 to 5 and 7 now have an even length and return their pattern as it
+went in, and chain 6 returns it inverted. After scan shift and capture you
+must assert the core reset before functional traffic. The gated conversion
+stages, tracker registers and delay-line configuration load only when their
+inputs move, so without a reset a state left by the test can stay until a
+table index or the configuration changes.
+
+Timing
+~~~~~~
+
+=============================================  ===================================
+Figure (release 2.1 run)                       Value
+=============================================  ===================================
+worst setup slack                              +14.2 ps (functional mode, slow)
+worst hold slack                               +8.9 ps (shift mode, fast)
+loop latency                                   21 core cycles (specification 24)
+=============================================  ===================================

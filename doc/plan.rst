@@ -652,9 +652,23 @@ Each measure starts from a line of the breakdown of release 2.0's power
   which the gate is closed outside reset and scan shift, that the group's
   data input equals its output. Synthesis and the mutant draw leave the
   assertions out, and every RTL bench run checks them.
-* Clock tree. Fewer buffer levels and smaller buffers, within the design
-  targets of 300 ps of insertion and 60 ps of skew, which the project's
-  clock report holds the level to.
+* A gate for each SRAM clock pin. The wrapper drove both clock pins of a
+  macro from one gate enabled by a read or a write, and the macro's
+  Liberty charges each pulse on both pins. Each pin now has a gate of its
+  own, enabled by its port's access enable.
+* Gates for registers that hold. The tracker's back products and angles,
+  its angle and rate corrections, its copy of the recursion settings and
+  its turn table outputs, and the delay line's configuration registers sat
+  behind gates tied high and hold in 83% to 94% of the workload's cycles.
+  Each group of eight or more flops gets a gate of its own beside the
+  others, at the same depth, enabled by the load of the registers that it
+  copies, a configuration copy, a new window or a restart, and the reset.
+  No register is added on the loop's data path, and each gate has its
+  assertion.
+* Clock tree. Fewer buffer levels and smaller buffers: BUFx4 and BUFx8
+  only, from a BUFx4 root, with a leaf slew aim of 70 ps at the slow
+  corner. Insertion and skew stay within the design targets of 300 ps and
+  60 ps, which the project's clock report holds the level to.
 * Recovery after closure. A stage after the timing ECO downsizes cells on
   paths with slack and swaps SLVT cells to LVT, leaving clock gates and
   clock buffers alone, and checks timing after each pass. It stops at a
