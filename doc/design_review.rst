@@ -430,7 +430,7 @@ Q1 onwards.
        exactly 8,860 ns on ``workload_ns``. The level's configuration sets
        no window and no other workload.
      - the level's sign-off with its lock and goals
-     - STATE-P1
+     - passes: in the release 2.1 run at ``13be7a1``, lock 3 of 3 and goals 9 of 9 (``power_mw`` 33.30, ``workload_ns`` 8,860)
    * - P2
      - Nearly every core register already sits behind a gate enabled by
        its load condition, so a rule that gates only registers which hold
@@ -444,7 +444,7 @@ Q1 onwards.
        the gated clock. No gate is removed.
      - the bench's runs with each gate's assertion, the bad-gate case, and
        the level's hold and clock report
-     - STATE-P2
+     - passes: every bench run with the assertions, both bad gates caught, hold +8.9 ps and the clock report within 300 ps and 60 ps in the release 2.1 run
    * - P3
      - The stage scripts and the synthesis script serve all four levels,
        and release 1.0's database is ECO 1's start. A tree change that
@@ -456,7 +456,9 @@ Q1 onwards.
        flow settings carry, and the defaults reproduce the earlier levels.
      - SIGNOFF PASS of the three earlier levels in the release 2.1 run,
        with their record checks at the recorded figures
-     - STATE-P3
+     - passes: in the release 2.1 run, SIGNOFF PASS of ``whinchat_sopt_l4``
+       (29), ``whinchat_sopt`` (29) and ``whinchat_sopt_eco1`` (30), each
+       with record 20 of 20
    * - P4
      - Sign-off's design check refuses a bench that reaches inside the
        design, so an assertion bound beside the locked bench fails CI's
@@ -467,7 +469,7 @@ Q1 onwards.
        Synthesis and the mutant draw leave it out, and every RTL bench run
        checks it.
      - CI's design and bench checks of the level, and the bad-gate case
-     - STATE-P4
+     - passes: CI at ``13be7a1`` (design 14 of 14, bench 16 of 16, gate assertions with both bad cases), and the release 2.1 run
    * - P5
      - Three minor points. The tree was allowed the specification's 350 ps
        and 80 ps against the plan's design targets of 300 ps and 60 ps.
@@ -480,7 +482,7 @@ Q1 onwards.
        recovery stage leaves clock gates and clock buffers alone. The tree
        measure is fewer buffer levels, estimated alone.
      - the level's own clock report, and the recovery stage's log
-     - STATE-P5
+     - passes: 253.9 ps and 37.3 ps at the slow corner on the final layout, and the stage left 7,529 clock cells out
    * - Q1
      - The gate assertions were off in reset. With the reset dropped from
        the J3 sum stage's enable, the flush register does not shift in a
@@ -493,7 +495,7 @@ Q1 onwards.
        so a correct gate is open there and the check passes.
      - the level's gate assertions with a second bad case (the J3 sum
        enable without the reset), which must fail on ``j3_sum_holds``
-     - STATE-Q1
+     - passes: the workload with ``flush_reset.patch`` stops on ``j3_sum_holds`` at 3 ns, in CI and in the release 2.1 run
    * - Q2
      - After scan shift and capture with no reset, a held table index that
        equals the current one and equal toggles leave every stage closed,
@@ -506,7 +508,7 @@ Q1 onwards.
        functional traffic.
      - the documented reset after test; the unit run from all ones without
        a reset shows the case
-     - STATE-Q2
+     - documented in the interface and the integration notes; the unit run was made once and is not a project test
    * - Q3
      - The recovery stage guarded hold in the functional mode only. On
        release 2.0's layout it took the shift-mode hold of the reset pin's
@@ -518,14 +520,14 @@ Q1 onwards.
        floor in each mode, and leaves hold and port buffers at their size.
      - the stage's log with setup and both modes' hold before and after,
        and the level's sign-off hold in both modes
-     - STATE-Q3
+     - passes: shift hold 8.45 ps against its floor of 8.35 ps, and sign-off hold +8.9 ps (shift, fast) in the release 2.1 run
    * - Q4
      - The synthesis stamp did not cover the flow settings, so adding the
        area-mapping setting to a built copy left the old netlist in use.
      - minor
      - The synthesis stamp includes the flow settings.
      - the clean build of the release run
-     - STATE-Q4
+     - fixed; the release 2.1 run built from an empty folder
    * - Q5
      - The reset terms of five enables and the reset on the toggles only
        add a reload of the identity after a reset, so a mutant of them
@@ -535,7 +537,7 @@ Q1 onwards.
        reset edge in the four-state simulator and keep one rule for every
        gate. The survivor is argued in the testbench notes.
      - the level's mutants check
-     - STATE-Q5
+     - survivor 104 argued, with 28, 91, 94 and 96 (testbench notes, section "Mutants of the low-power block"); 29 of 30 and 16 of 20
    * - Q6
      - The patch adds 41 flops, so the chains grow and chain 6 becomes
        even, which then returns its pattern as it went in, while the
@@ -544,7 +546,7 @@ Q1 onwards.
      - The integration notes give release 2.1's chain lengths and parity
        from its run.
      - the level's scan shift check and the notes' chain table
-     - STATE-Q6
+     - passes: scan shift of all eight chains (954 x 6, 949 and 252), and the notes give the lengths and parity
    * - Q7
      - The breakdown priced the changed-bit logic as five flops and one
        compare, while the patch adds 41 flops.
@@ -552,7 +554,7 @@ Q1 onwards.
      - The run record gives the 41 flops and measures the line after the
        patch.
      - the release 2.1 run's power
-     - STATE-Q7
+     - measured: 1.72 mW for the conversion gating with its 41 flops (run record "Power recovery")
    * - Q8
      - Sign-off's bench build passes no option for assertions, and the
        simulator's older version on the machine drops them without one,
@@ -562,4 +564,4 @@ Q1 onwards.
      - CI runs ``l4lp/gate_assertions.sh``, which switches the assertions
        on, and the tool notes give the simulator's version.
      - CI's log of the gate assertions and both bad cases
-     - STATE-Q8
+     - passes: CI at ``13be7a1`` ran the gate assertions (142 s)

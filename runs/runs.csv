@@ -40,3 +40,4 @@ l4_route,c484de3,route,22.56,0.00,12.77,1,0,10268,l4_place.rst
 l4_signoff,c484de3,signoff,38.60,,10.47,1,0,10268,l4_route.rst
 l4_closing,f117b79,signoff,38.60,,10.47,,0,10268,l4_signoff.rst
 release_2_0,3682a0a,signoff,38.60,,10.47,,0,10268,release_2_0.rst
+release_2_1,13be7a1,signoff,14.22,,8.93,,0,10034,release_2_1.rst
