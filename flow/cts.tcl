@@ -92,6 +92,8 @@ estimate_parasitics -placement
 # Balance each SRAM against the registers
 # A macro's branch has one gate and one clock pin pair, so it arrives early. Buffers are added right
 # ahead of its clock pins until they are within 15 ps of the mean register arrival at the slow corner.
+# Each buffer stands below the macro under its pin, and a buffer that leaves the pin further from the mean
+# than it was is taken out again, because a buffer far from the pin once put a pin 73 ps late.
 proc late_arrival {pin} {
     with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
     if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "no arrival at [get_full_name $pin]" }
@@ -107,15 +109,33 @@ foreach macro [get_cells -filter "ref_name == fakeregfile_128x64" *] {
     lassign [[sta::sta_to_db_inst $macro] getLocation] x y
     # The tree may feed the read and write clock pins from different leaves, so each pin is balanced alone.
     foreach clock_pin [get_pins -of_objects $macro -filter "is_clock"] {
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        lassign [$iterm getAvgXY] found pin_x
+        if {!$found} { error "no shape of [get_full_name $clock_pin]" }
         set added 0
         while {[set gap [expr {$mean - [late_arrival $clock_pin]}]] > 15.0 && $added < 8} {
             insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $clock_pin \
-                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 - 1.0}]] \
+                -location [list [expr {$pin_x / 1000.0}] [expr {$y / 1000.0 - 1.0}]] \
                 -buffer_name sram_clock_delay_$index -net_name sram_clock_delay_$index
             estimate_parasitics -placement
+            set new_gap [expr {$mean - [late_arrival $clock_pin]}]
+            if {abs($new_gap) > abs($gap)} {
+                set delayed [$iterm getNet]
+                set buffer [[$delayed getFirstOutput] getInst]
+                set feed [[$buffer findITerm A] getNet]
+                $iterm disconnect
+                $iterm connect $feed
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $delayed
+                estimate_parasitics -placement
+                puts [format "%s: took back a delay buffer that left it %.1f ps after the mean" [get_full_name $clock_pin] [expr {-$new_gap}]]
+                incr index
+                break
+            }
             incr added
             incr index
         }
+        set gap [expr {$mean - [late_arrival $clock_pin]}]
         puts [format "%s: %d delay buffers, %.1f ps before the mean" [get_full_name $clock_pin] $added $gap]
     }
 }

@@ -3,6 +3,7 @@
 set corners {slow fast}
 source flow/setup.tcl
 read_db $build/route.odb
+keep_spares
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl

@@ -1,7 +1,7 @@
 # Detailed placement and placed timing
 
 source flow/setup.tcl
-read_db $build/scan_stitch.odb
+read_db $build/[expr {[setting_or SPARE_CELLS 0] ? "spares" : "scan_stitch"}].odb
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers

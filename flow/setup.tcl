@@ -71,3 +71,12 @@ proc unit_of {name} {
     }
     return other
 }
+
+# Keep repair off the spare cells
+# Only sessions after the tree mark the spare flops, because the tree builder stops at a dont_touch flop.
+proc keep_spares {} {
+    if {![setting_or SPARE_CELLS 0]} return
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+    }
+}
