@@ -23,12 +23,12 @@ comma = ,
 empty =
 space = $(empty) $(empty)
 
-equivalence: $(BUILD)/scan_stitch.odb
+equivalence: $(BUILD)/$(PLACED).odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(TOP) -I rtl $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
 		--remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL)
 	cp -r $(BUILD)/stages $(EQ_DIR)/in/stages
-	EQ_OUT=$(EQ_DIR)/in/net.v $(LAYOUT) tools/strip_scan_out.tcl > $(EQ_DIR)/strip.log 2>&1
+	EQ_STAGE=$(PLACED) EQ_OUT=$(EQ_DIR)/in/net.v $(LAYOUT) tools/strip_scan_out.tcl > $(EQ_DIR)/strip.log 2>&1
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
