@@ -14,6 +14,11 @@ HEADERS := $(sort $(wildcard rtl/*.svh))
 ECO := build/$(TOP)_eco1
 ECO_BUILD := $(ECO)/build/$(TOP)
 
+# Database that detailed placement starts from
+# Where the flow settings set SPARE_CELLS = 1, the spare stage comes between stitching and detailed placement.
+SPARE_CELLS := $(shell sed -n 's/^SPARE_CELLS *= *//p' flow/config.mk 2>/dev/null | tail -1)
+PLACED := $(if $(filter 1,$(SPARE_CELLS)),spares,scan_stitch)
+
 include tools/tools.mk
 
 # Stamp of input contents
@@ -38,7 +43,8 @@ $(BUILD)/scan_swap.sum: $(BUILD)/floorplan.odb flow/scan_swap.tcl
 $(BUILD)/pdn.sum: $(BUILD)/scan_swap.odb flow/pdn.tcl
 $(BUILD)/place_global.sum: $(BUILD)/pdn.odb flow/place_global.tcl
 $(BUILD)/scan_stitch.sum: $(BUILD)/place_global.odb flow/scan_stitch.tcl
-$(BUILD)/place_detail.sum: $(BUILD)/scan_stitch.odb flow/place_detail.tcl
+$(BUILD)/spares.sum: $(BUILD)/scan_stitch.odb flow/spares.tcl flow/spare_grid.py
+$(BUILD)/place_detail.sum: $(BUILD)/$(PLACED).odb flow/place_detail.tcl
 $(BUILD)/cts.sum: $(BUILD)/place_detail.odb flow/cts.tcl flow/clock_report.tcl
 $(BUILD)/scan_hold.sum: $(BUILD)/cts.odb flow/scan_hold.tcl constraints/shift.sdc
 $(BUILD)/route.sum: $(BUILD)/scan_hold.odb flow/route.tcl
@@ -71,7 +77,8 @@ $(BUILD)/%.def: $(BUILD)/%.odb ;
 
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place_detail.odb
-	grep -E '^(worst slack|tns|Design area|SLVT)|Region' $(BUILD)/place_detail.log $(BUILD)/floorplan.log
+	grep -E '^(worst slack|tns|Design area|SLVT|Spares)|Region' $(BUILD)/place_detail.log $(BUILD)/floorplan.log \
+		$(if $(filter 1,$(SPARE_CELLS)),$(BUILD)/spares.log)
 
 cts: $(BUILD)/cts.odb
 	grep -E '^(pass|FAIL) |^worst slack|^tns|delay buffers' $(BUILD)/cts.log
@@ -81,7 +88,7 @@ route: $(BUILD)/route.odb
 
 final: $(BUILD)/final.odb
 	grep -E '^worst slack|^tns|slack:|ECO|No repair|Design area' $(BUILD)/eco.log
-	$(if $(filter 1,$(POWER_RECOVERY)),grep -E '^(Start|Left out|Pass|Recovery|Cells by flavor)' $(BUILD)/recover.log)
+	$(if $(filter 1,$(POWER_RECOVERY)),grep -E '^(Start|Left out|Pass|Recovery|Reserve|Cells by flavor)' $(BUILD)/recover.log)
 
 # GDS of the final layout
 $(BUILD)/gds.sum: $(BUILD)/final.def flow/gds.py
@@ -428,6 +435,88 @@ l4lp-signoff: l4lp-views
 	$(call report_beside,$(L4LP_BESIDE),checks); \
 	exit $$status
 
+# Four-lane block with spare cells whinchat_sopt_l4sp
+# Its sources are the low-power block's, and its flow settings are the low-power block's followed by its own
+# (l4sp/config.mk), which switch on the spare stage and the recovery stage's reserve.
+L4SP := build/$(TOP)_l4sp
+L4SP_BUILD := $(L4SP)/build/$(TOP)
+L4SP_PATCHES := $(L4LP_PATCHES)
+L4SP_MAKE = $(MAKE) --no-print-directory -C $(L4SP) -f $(CURDIR)/Makefile
+.PHONY: l4sp-sources l4sp-synth l4sp-floorplan l4sp-place l4sp-cts l4sp-route l4sp-final l4sp-gds l4sp-views
+.PHONY: l4sp-views-readback l4sp-own-checks l4sp-signoff l4sp-picture l4sp-ci-flow l4sp-check-floorplan l4sp-equivalence
+
+$(L4SP)/sources.sum: $(L4SP_PATCHES) $(ECO_SOURCES) l4/config.mk l4lp/config.mk l4sp/config.mk l4sp/design.json l4/loop_latency.txt FORCE
+	$(stamp)
+$(L4SP)/design.json: $(L4SP)/sources.sum
+	rm -rf $(L4SP)/rtl $(L4SP)/model $(L4SP)/tests $(L4SP)/cases $(L4SP)/flow $(L4SP)/runs $(L4SP)/design.json
+	mkdir -p $(L4SP_BUILD) $(L4SP)/flow $(L4SP)/runs
+	cp -r rtl model tests $(L4SP)/
+	for patch in $(L4SP_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -p1 --forward --no-backup-if-mismatch -d $(L4SP) < $$patch || exit 1; \
+	done
+	for script in flow/*; do ln -sfn $(CURDIR)/$$script $(L4SP)/$$script; done
+	rm $(L4SP)/flow/config.mk
+	cat l4/config.mk l4lp/config.mk l4sp/config.mk > $(L4SP)/flow/config.mk
+	for link in constraints tools; do ln -sfn $(CURDIR)/$$link $(L4SP)/$$link; done
+	cp l4/loop_latency.txt $(L4SP)/runs/loop_latency.txt
+	cd $(L4SP) && python3 model/vectors.py --lanes 4 --out cases > vectors.log 2>&1 || { tail -5 vectors.log; exit 1; }
+	tail -1 $(L4SP)/vectors.log
+	sed 's|build/$(TOP)_l4sp/||g' l4sp/design.json > $@
+l4sp-sources: $(L4SP)/design.json
+
+# Stages of the level, run by the release's rules in the copy
+l4sp-synth: $(L4SP)/design.json
+	$(L4SP_MAKE) synth
+	grep -E '^Chip area|cells$$' $(L4SP_BUILD)/synth.log | tail -3
+l4sp-floorplan: l4sp-synth
+	$(L4SP_MAKE) floorplan
+l4sp-place: l4sp-floorplan
+	$(L4SP_MAKE) place
+l4sp-cts: l4sp-place
+	$(L4SP_MAKE) cts
+l4sp-route: l4sp-cts
+	$(L4SP_MAKE) route
+l4sp-final: l4sp-route
+	$(L4SP_MAKE) final
+l4sp-gds: l4sp-final
+	$(L4SP_MAKE) gds
+l4sp-views: l4sp-gds
+	$(L4SP_MAKE) views
+l4sp-ci-flow: l4sp-synth
+	$(L4SP_MAKE) ci-flow
+l4sp-check-floorplan: l4sp-ci-flow
+	$(L4SP_MAKE) check-floorplan
+l4sp-equivalence: l4sp-ci-flow
+	$(L4SP_MAKE) equivalence
+
+# Views, their read-back and the project's own checks on the level's layout
+l4sp-views-readback: l4sp-views
+	$(L4SP_MAKE) views-readback-only
+l4sp-own-checks: l4sp-gds
+	L4SP=$(L4SP) LAYOUT="$(LAYOUT)" bash l4sp/own_checks.sh
+
+# Pictures of the level's placed and routed layout
+l4sp-picture: l4sp-gds
+	for stage in place_detail final; do \
+		QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(L4SP_BUILD)/$$stage.def PICTURE_WIDTH=600 PICTURE=$(L4SP_BUILD)/$$stage.png \
+			openroad -no_splash -no_init -exit flow/picture.tcl > $(L4SP_BUILD)/picture.log 2>&1 || exit 1; \
+	done
+	magick $(L4SP_BUILD)/place_detail.png $(L4SP_BUILD)/final.png +append -colors 16 PNG8:doc/l4sp_layout.png
+	ls -l doc/l4sp_layout.png
+
+# Sign-off of the level, its own checks and the read-back of its views, side by side
+L4SP_SIGNOFF_OUT ?= build/signoff_l4sp
+L4SP_BESIDE := $(L4SP_BUILD)/beside
+l4sp-signoff: l4sp-views
+	@rm -rf $(L4SP_BESIDE) && mkdir -p $(L4SP_BESIDE)
+	{ part=0; L4SP=$(L4SP) LAYOUT="$(LAYOUT)" bash l4sp/own_checks.sh || part=1; \
+		$(L4SP_MAKE) views-readback-only || part=1; echo $$part > $(L4SP_BESIDE)/checks.status; \
+	} > $(L4SP_BESIDE)/checks.log 2>&1 & \
+	signoff run signoff/$(TOP)_l4sp.toml --out $(L4SP_SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; wait; \
+	$(call report_beside,$(L4SP_BESIDE),checks); \
+	exit $$status
+
 # Sign-off of the whole block, the project's own checks and the read-back of the views
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT ?= build/signoff_full
@@ -453,19 +542,29 @@ release-signoff: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef $(BUILD)/cts.odb
 	$(call report_beside,$(BESIDE),checks); \
 	exit $$status
 
-# Every level: the low-power block and the derivative first, since they read no database of the releases,
-# then release 1.0 and ECO 1
-# Each level's wall time is printed with its result.
+# Every level, at most two side by side
+# A flat level's flow and sign-off can take close to 20 GB, so two at once fit the machine and three don't.
+# ECO 1 starts from release 1.0's layout and follows it. Each level's wall time is printed with its result,
+# and the machine's memory in use is sampled every 10 s for the peak.
+SIGNOFF_LEVELS := l4sp l4lp l4 release eco
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff:
-	@status=0; for level in l4lp-signoff l4-signoff release-signoff eco-signoff; do \
-		start=$$(date +%s); \
-		$(MAKE) --no-print-directory $$level; result=$$?; \
-		echo "=== $$level: exit $$result after $$(( $$(date +%s) - start )) s"; \
-		test $$result -eq 0 || status=1; \
-	done; exit $$status
+	@mkdir -p $(BUILD)
+	@while sleep 10; do awk '/^MemTotal/ { total = $$2 } /^MemAvailable/ { free = $$2 } END { printf "%d\n", (total - free) / 1024 }' \
+		/proc/meminfo; done > $(BUILD)/signoff_memory.log & sampler=$$!; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse $(addprefix signoff-,$(SIGNOFF_LEVELS)); status=$$?; \
+	kill $$sampler; \
+	echo "peak memory in use: $$(sort -n $(BUILD)/signoff_memory.log | tail -1) MB of $$(awk '/^MemTotal/ { printf "%d", $$2 / 1024 }' /proc/meminfo) MB"; \
+	exit $$status
+signoff-eco: signoff-release
+$(addprefix signoff-,$(SIGNOFF_LEVELS)):
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 1 $(patsubst signoff-%,%-signoff,$@); result=$$?; \
+	echo "=== $(patsubst signoff-%,%-signoff,$@): exit $$result after $$(( $$(date +%s) - start )) s"; \
+	exit $$result
 
 # Flow of the continuous integration, through global placement and stitching
-ci-flow: $(BUILD)/scan_stitch.odb
+ci-flow: $(BUILD)/$(PLACED).odb
 	$(LAYOUT) flow/check_design.tcl > $(BUILD)/check_design.log 2>&1; status=$$?; cat $(BUILD)/check_design.log | grep -v '^read '; test $$status -eq 0
 	! $(UNMATCHED) $(BUILD)/place_global.log $(BUILD)/check_design.log
 
