@@ -1,19 +1,55 @@
 # Design checks after global placement
 
 source flow/setup.tcl
-read_db $build/scan_stitch.odb
+# Read the stage before detailed placement
+if {[setting_or SPARE_CELLS 0] == 1} {
+    read_db $build/spares.odb
+} else {
+    read_db $build/scan_stitch.odb
+}
 read_sdc constraints/func.sdc
 set db_block [ord::get_db_block]
 set failures 0
 
+# Check for registers without a clock
+# The spare flops have their clock pin tied low until an ECO takes them, so they are counted and pass.
+with_output_to_variable text { check_setup -verbose -no_clock }
+set listed 0
+set spare_flops [dict create]
+set unclocked {}
+foreach line [split $text \n] {
+    set pin [string trim $line]
+    if {[string match Warning* $pin]} {
+        if {![regexp {(\d+) unclocked} $pin -> listed]} { puts "FAIL unreadable warning: $pin"; incr failures }
+        continue
+    }
+    if {$pin eq ""} continue
+    if {[regexp {^(spare_[^/]*)/[^/]+$} $pin -> flop]} {
+        dict set spare_flops $flop 1
+    } else {
+        lappend unclocked $pin
+    }
+}
+puts "spare flops without a clock: [dict size $spare_flops] (spare_*)"
+if {$listed != [dict size $spare_flops] + [llength $unclocked]} {
+    puts "FAIL the clock check warned of $listed pins and listed [expr {[dict size $spare_flops] + [llength $unclocked]}]"
+    incr failures
+}
+if {[llength $unclocked]} {
+    puts [join $unclocked \n]
+    puts "FAIL [llength $unclocked] register clock pins without a clock"
+    incr failures
+}
+
 # Check for unconstrained endpoints
 # The scan inputs of the chain heads are left out, because scan_in has no functional timing
-# and scan_en deselects those pins in this mode.
+# and scan_en deselects those pins in this mode. So are the data pins of the spare flops without a clock.
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
 set loose {}
 foreach line [split $text \n] {
     set pin [string trim $line]
     if {$pin eq "" || [string match Warning* $pin]} continue
+    if {[regexp {^(.*)/[^/]+$} $pin -> owner] && [dict exists $spare_flops $owner]} continue
     if {[regexp {^(.*)/SI$} $pin -> flop]} {
         set net [[[ord::get_db_block] findInst $flop] findITerm SI]
         if {[llength [lsearch -all -glob [lmap bterm [[$net getNet] getBTerms] { $bterm getName }] scan_in*]]} continue

@@ -40,9 +40,35 @@ foreach macro [get_cells -filter "ref_name == fakeregfile_128x64" *] {
 }
 dict lappend sinks core_clk {*}$macro_pins
 
+# Find the registers that are sinks of no clock
+# The spare flops have their clock pin tied low until an ECO takes them, so they are counted and pass.
+set failures 0
+set sink_cells [dict create]
+foreach clock [dict keys $sinks] {
+    foreach cell [all_registers -clock $clock -rise_clock $clock -edge_triggered -cells] {
+        dict set sink_cells [get_full_name $cell] 1
+    }
+}
+set spare_count 0
+set unclocked {}
+foreach cell [all_registers -edge_triggered -cells] {
+    set name [get_full_name $cell]
+    if {[dict exists $sink_cells $name]} continue
+    if {[string match spare_* $name]} {
+        incr spare_count
+    } else {
+        lappend unclocked $name
+    }
+}
+puts "spare flops without a clock: $spare_count (spare_*)"
+foreach name $unclocked { puts "FAIL $name is a sink of no clock" }
+if {[llength $unclocked]} {
+    puts "[llength $unclocked] registers without a clock"
+    incr failures
+}
+
 # Measure the latency of every sink at each corner
 # The late arrival of the rising edge at the pin is the insertion delay, derates included.
-set failures 0
 foreach clock [dict keys $sinks] {
     set pins [dict get $sinks $clock]
     foreach corner $corners {

@@ -22,6 +22,8 @@ module scan_shift_tb;
   int   longest;
   int   failures;
   int   leaks [CHAINS];
+  int   spare_quiet;
+  int   other_quiet;
 
   // Hold the block in shift mode with the functional inputs quiet
   whinchat_sopt dut (
@@ -44,6 +46,9 @@ module scan_shift_tb;
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
+
+  // Count the clock edges at every flop of the netlist
+  scan_shift_clocks clocks ();
 
   // Step the next pattern bit of a chain
   function automatic bit next_bit(int chain);
@@ -115,8 +120,24 @@ module scan_shift_tb;
       $display("chain %0d: %0d flops, %0d bits compared, %0d wrong, %0d unknown, %0d high with scan_en low, %s",
                chain, length[chain], compared[chain], wrong[chain], unknown[chain], leaks[chain], ok ? "pass" : "FAIL");
     end
-    if (failures != 0) begin
-      $error("SCAN SHIFT FAIL: %0d of %0d chains", failures, CHAINS);
+
+    // Report the flops whose clock pin never rose
+    // The spare flops have their clock pin tied low until an ECO takes them, so they are counted and pass.
+    spare_quiet = 0;
+    other_quiet = 0;
+    for (int flop = 0; flop < clocks.FLOPS; flop++) begin
+      if (clocks.edges[flop] != 0) continue;
+      if (clocks.names[flop].substr(0, 5) == "spare_") begin
+        spare_quiet++;
+      end else begin
+        other_quiet++;
+        if (other_quiet <= 20) $display("no clock edge at %s", clocks.names[flop]);
+      end
+    end
+    $display("spare flops without a clock: %0d (spare_*)", spare_quiet);
+    $display("other flops without a clock: %0d of %0d, %s", other_quiet, clocks.FLOPS, other_quiet == 0 ? "pass" : "FAIL");
+    if (failures != 0 || other_quiet != 0) begin
+      $error("SCAN SHIFT FAIL: %0d of %0d chains, %0d flops without a clock", failures, CHAINS, other_quiet);
     end else begin
       $display("SCAN SHIFT PASS");
     end
