@@ -12,7 +12,7 @@ status=$?
 
 # Check the spare groups on the final layout, and show that each bad layout fails
 echo "== spare check"
-bash l4sp/spare_check.sh "$copy" final
+L4SP=$copy bash l4sp/spare_check.sh
 spares=$?
 [ $spares -eq 0 ] && echo "spare_check PASS" || echo "spare_check FAIL, exit $spares"
 
