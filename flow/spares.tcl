@@ -115,13 +115,13 @@ foreach point $points {
                 continue
             }
             foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
                 lappend inputs [$inst findITerm [$mterm getName]]
             }
         }
     }
 
-    # Tie every input low, nine inputs a tie
+    # Tie every input low, the flops' clock pins included, nine inputs a tie
     if {[llength $inputs] > [llength $ties] * $tie_loads} { error "$group has [llength $inputs] inputs for [llength $ties] ties" }
     foreach tie $ties {
         set net [odb::dbNet_create $block ${group}_low_[string range $tie 4 end]]
