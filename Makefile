@@ -496,13 +496,16 @@ l4sp-views-readback: l4sp-views
 l4sp-own-checks: l4sp-gds
 	L4SP=$(L4SP) LAYOUT="$(LAYOUT)" bash l4sp/own_checks.sh
 
-# Pictures of the level's placed and routed layout
+# Pictures of the level's placed and routed layout, with each spare group circled on the routed one
 l4sp-picture: l4sp-gds
-	for stage in place_detail final; do \
-		QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(L4SP_BUILD)/$$stage.def PICTURE_WIDTH=600 PICTURE=$(L4SP_BUILD)/$$stage.png \
-			openroad -no_splash -no_init -exit flow/picture.tcl > $(L4SP_BUILD)/picture.log 2>&1 || exit 1; \
-	done
-	magick $(L4SP_BUILD)/place_detail.png $(L4SP_BUILD)/final.png +append -colors 16 PNG8:doc/l4sp_layout.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(L4SP_BUILD)/place_detail.def PICTURE_WIDTH=600 PICTURE=$(L4SP_BUILD)/place_detail.png \
+		openroad -no_splash -no_init -exit flow/picture.tcl > $(L4SP_BUILD)/picture.log 2>&1 || { tail -5 $(L4SP_BUILD)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(L4SP_BUILD)/final.def PICTURE_WIDTH=600 PICTURE=$(L4SP_BUILD)/final.png \
+		PICTURE_MARK='spare_g*_and2' openroad -no_splash -no_init -exit eco/picture.tcl > $(L4SP_BUILD)/picture.log 2>&1 \
+		|| { tail -5 $(L4SP_BUILD)/picture.log; exit 1; }
+	magick $(L4SP_BUILD)/final.png -fill none -stroke white -strokewidth 2 \
+		-draw "$$(awk '{ printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 5, $$2 }' $(L4SP_BUILD)/final.png.marks)" $(L4SP_BUILD)/final_marked.png
+	magick $(L4SP_BUILD)/place_detail.png $(L4SP_BUILD)/final_marked.png +append -colors 16 PNG8:doc/l4sp_layout.png
 	ls -l doc/l4sp_layout.png
 
 # Sign-off of the level, its own checks and the read-back of its views, side by side
