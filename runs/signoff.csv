@@ -71,3 +71,21 @@ whinchat_sopt_l4lp,setup_slack_ns,0.014217
 whinchat_sopt_l4lp,synth_cells,57350
 whinchat_sopt_l4lp,timed_endpoints,29392
 whinchat_sopt_l4lp,wire_length_um,340824
+whinchat_sopt_l4sp,bench_cycles,8000
+whinchat_sopt_l4sp,bench_gbaud,2
+whinchat_sopt_l4sp,bench_lanes,4
+whinchat_sopt_l4sp,bench_loop_latency_cycles,21
+whinchat_sopt_l4sp,cell_area_um2,9009.55
+whinchat_sopt_l4sp,core_area_um2,18170.3
+whinchat_sopt_l4sp,die_area_um2,18759.7
+whinchat_sopt_l4sp,excepted_endpoints,324
+whinchat_sopt_l4sp,exceptions,17
+whinchat_sopt_l4sp,gbaud_per_lane,0.5
+whinchat_sopt_l4sp,hold_slack_ns,0.010964
+whinchat_sopt_l4sp,max_delays_ns,15
+whinchat_sopt_l4sp,period_ns,1
+whinchat_sopt_l4sp,power_mw,33.2768
+whinchat_sopt_l4sp,setup_slack_ns,0.03496
+whinchat_sopt_l4sp,synth_cells,57350
+whinchat_sopt_l4sp,timed_endpoints,29390
+whinchat_sopt_l4sp,wire_length_um,340513
