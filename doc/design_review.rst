@@ -565,3 +565,97 @@ Q1 onwards.
        on, and the tool notes give the simulator's version.
      - CI's log of the gate assertions and both bad cases
      - passes: CI at ``13be7a1`` ran the gate assertions (142 s)
+
+Release 2.2 review
+------------------
+
+The plan's section "Spare cells for metal-only changes" was reviewed
+against the specification, the earlier sections of the plan, the kit's cell
+views and the sign-off command's notes before the spare stage was written.
+Findings S1 to S5 were found, and the plan was fixed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - On a square grid of 15 um pitch the centre of each square is
+       15.0 um of wire from its four groups, with nothing left for the
+       group's own 6.9 um of row or its legalization. Points on the core's
+       edges between two columns and just below the SRAM keep-out were
+       16.6 um and 18.9 um less the halo from a group, so the spare check
+       would fail on the layout that the plan described.
+     - serious
+     - A staggered lattice (rows 11 um apart, groups 22 um apart in a row,
+       alternate rows offset by 11 um) puts every point within 11 um of a
+       grid point, and extra groups cover what it leaves along the core's
+       edges and under the SRAM keep-out. The check measures to the
+       farthest cell of a complete group and keeps the 15 um bound.
+     - the spare check on the release layout, and its bad layout without
+       a group
+     - passes: in the release 2.2 run every one of 221,628 row points lies within 13.5 um of 88 complete groups, and the layout without ``spare_g035`` fails with 2,045 points beyond 15 um
+   * - S2
+     - Four of the five levels read no database of each other, so all
+       could run at once. A flat level of about 60,000 cells can take close
+       to 20 GB through the flow and sign-off, and three at once need more
+       than the machine's 47 GB, so a router or sign-off job would be ended
+       and ``make signoff`` would fail with no design cause.
+     - serious
+     - ``make signoff`` runs at most two levels side by side, ECO 1 after
+       release 1.0, and samples the machine's memory in use for its peak,
+       which the run record gives beside the wall time.
+     - the release 2.2 run of ``make signoff``
+     - passes: the release 2.2 run took 6,660 s with at most two levels at once, and the machine's memory in use peaked at 36,227 MB of 48,330 MB
+   * - S3
+     - Release 2.1's recovery stage spent every path's slack down to
+       +10 ps for 0.21 mW. A metal-only change can't resize, swap or add a
+       cell, and one spare NAND2xp5 with 15 um of wire costs about 30 ps at
+       the slow corner, so a fix on a path recovered to +12 ps would end
+       near -18 ps.
+     - serious
+     - The level's recovery stage changes no cell on a path whose slack
+       would fall below +45 ps, makes no endpoint below that worse and
+       reports how many endpoints are below it. Power is measured with the
+       reserve kept.
+     - the level's recovery log, and its power and setup at sign-off
+     - passes: 61 endpoints below 45 ps before the stage and 56 after, none new, worst loss 0.0001 ps, no changed cell below it, and sign-off setup +35.0 ps at 33.28 mW in the release 2.2 run
+   * - S4
+     - CI's flow stopped at global placement and the spares are created
+       after it, so CI would have repeated release 2.1's chain and checked
+       none of the new work before the release run.
+     - minor
+     - CI's flow for the level goes on through the spare stage and its
+       detailed placement, then runs the design check with the spare flops
+       listed, the supply check, the spare check, the equivalence of that
+       netlist and the early sign-off on that database.
+     - CI's run
+     - passes: CI at ``46a89f3`` ran 12 of 12 steps in 651 s, with 176 spare flops listed by the design check, the spare check and its seven bad layouts on the spare stage's database, its equivalence and the early sign-off
+   * - S5
+     - The table added up to 16 cells, not 17, and about 1.85 um2, and 70
+       groups were about 1.5% of the cell area, not under 1%.
+     - minor
+     - 16 logic cells and a fixed number of ties (four) per group, with the
+       count and area recomputed for the staggered grid and given from the
+       layout.
+     - the spare check's counts
+     - passes: 88 groups of 16 logic cells and four ties (1,408 and 352), 178.3 um2 or 1.98% of the cell area, in the release 2.2 run
+
+Two defects were found while the level was built. The spare stage first
+tied only the pins that the library marks as signal pins, so the spare
+flops' clock pins were left open. The scan shift simulation's clock watch
+and the spare check both showed it, and the stage now ties clock pins as
+well. The tree stage's SRAM balancing also overshot on the level's first
+placement. One BUFx2 ahead of a clock pin put three pins 63 to 73 ps after
+the mean register arrival and the tree's skew at 95.9 ps at the slow
+corner, against the design target of 60 ps. The buffer now stands under its
+pin, and one that leaves the pin further from the mean than it was is taken
+out again. In the release layout that took out the buffer on four pins,
+which would have put them 41 to 66 ps after the mean, and the skew at the
+slow corner is 33.2 ps. The other four levels insert no delay buffer, so
+neither change reaches their layouts.

@@ -683,6 +683,106 @@ cycles of loop latency, no register added on the angle loop and no timing
 exception added. The activity comes from a run without cell delays, so a
 measure that only removes glitches does not show in the figure.
 
+Spare cells for metal-only changes
+----------------------------------
+
+Release 2.2 (``whinchat_sopt_l4sp``) is release 2.1's design with spare
+cells in the base layout, so that a later fix can be made in the metal and
+via layers alone. Everything else is release 2.1's: RTL, model, testbench,
+constraints, clocks, outline, pins, regions, grid, flow measures and
+limits. Its locked limits include release 2.1's and add nothing. Its
+sources are ``l4sp/``, flow settings appended after release 2.1's in a copy
+of release 2.1's sources, with no RTL or bench patch.
+
+Each spare group holds the cells that the commonest fixes need, all LVT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - NAND2xp5, NOR2xp33
+     - 2 each
+     - terms of an enable or decode
+   * - INVx2
+     - 2
+     - polarity
+   * - AND2x2, OR2x2
+     - 1 each
+     - terms without an inverter
+   * - AOI22xp5, OAI22xp5
+     - 1 each
+     - a multiplexer of two sources with an inverter
+   * - XOR2xp5, XNOR2xp5
+     - 1 each
+     - a compare or a conditional polarity
+   * - BUFx4
+     - 1
+     - a long or heavily loaded new net
+   * - HB1xp67
+     - 1
+     - hold padding of a new path
+   * - SDFHx1
+     - 2
+     - a new register bit, which an ECO can stitch into a chain
+   * - TIELOx1
+     - 4
+     - ties, nine inputs each
+
+The 16 logic cells take about 1.85 um2 and 6.9 um of row. A group stands in
+three neighbouring rows around its grid point, and every input, the flops'
+clock, D, SI and SE pins included, is tied low by one of the group's four
+ties. The kit's tie cell has no capacitance or fanout limit in its
+Liberty, so the design limits each tie to nine inputs within 3 um. Every
+output is open, and no spare is on a scan chain. An ECO that uses a spare
+flop connects its clock pin to the leaf net of the gate whose registers it
+joins, and times the tree again.
+
+Groups sit on a staggered lattice over the rows: lattice rows 11 um apart,
+groups 22 um apart along a row, every other row offset by 11 um, so every
+point inside the lattice lies within 11 um of wire from a grid point.
+Along the core's edges and under the SRAM row's keep-out the lattice leaves
+points beyond that reach, and extra groups are added there, each at the
+place that brings the most such points within reach. The lattice is
+shifted 7 um east and 8.5 um north from the core's south-west corner,
+which needs 24 extra groups where no shift needs 27. That gives 88 groups,
+64 of them on the lattice. The spare check then holds every point of the rows
+within 15 um of wire of the farthest cell of a complete group, which leaves
+4 um for the group's own size and its legalization.
+
+The spares are created by a shared stage (``flow/spares.tcl``) after
+global placement and stitching, with the design's cells already spread,
+legalized by detailed placement next to their grid points and then fixed.
+Logic spares and tie nets are marked dont_touch there. The spare flops are
+marked only in the sessions after the tree, because the tree builder stops
+at a dont_touch flop. The timing ECO, the shift-mode hold repair and the
+recovery stage leave every cell named ``spare_*`` alone. The stage runs only
+where the flow settings set ``SPARE_CELLS = 1``, which only ``l4sp/`` does.
+
+A metal-only change can't resize, swap or add a cell, and one spare gate
+with its wire costs about 30 ps at the slow corner. The recovery stage of
+this level therefore keeps a reserve of 45 ps (``RECOVERY_RESERVE``). It
+changes no cell on a path whose setup slack would fall below 45 ps at the
+slow corner, makes no endpoint below that figure worse, and reports how
+many endpoints are below it. Downsizing, whose new routes move the wires of
+neighbouring nets, is left out with a reserve, and only the swap of SLVT
+cells to LVT of the same footprint is made. The power goal of at most
+34.0 mW is measured with the reserve kept.
+
+The flow's unconstrained-endpoint check, the insertion and skew report and
+the scan shift simulation list the spare flops by prefix with their count
+and fail on any other flop without a clock. The spares' leakage is part of
+the power figure.
+
+``make signoff`` signs off the spare-cell level first, then the four
+earlier levels, with at most two levels side by side (ECO 1 after release
+1.0), because a flat level's flow and sign-off can take close to 20 GB of
+the machine's 47 GB. CI runs the full chain on the spare-cell level, with
+its flow through the spare stage, and lock, design and bench on the other
+four.
+
 RTL freeze
 ----------
 
