@@ -511,3 +511,98 @@ worst setup slack                              +14.2 ps (functional mode, slow)
 worst hold slack                               +8.9 ps (shift mode, fast)
 loop latency                                   21 core cycles (specification 24)
 =============================================  ===================================
+
+Release 2.2
+-----------
+
+Release 2.2 is ``whinchat_sopt_l4sp``, release 2.1's design with spare
+cells in the base layout for later metal-only changes (plan, section
+"Spare cells for metal-only changes"). Every figure here comes from the
+release 2.2 run at commit ``9897a75``.
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+The RTL, ports, pins, LEF outline, supply straps, obstructions, register
+map, resets, modes, port budgets, clock gates and scan chains are release
+2.1's, and so are the views' names and the way they are written and read
+back (``make l4sp-views`` and ``make l4sp-views-readback``, into
+``build/whinchat_sopt_l4sp/build/whinchat_sopt/views``). The chains keep
+release 2.1's lengths (954 flops on chains 0 to 5, 949 on chain 6 and 252
+on chain 7), because no spare flop is stitched. You must still assert the
+core reset after scan shift and capture.
+
+Spare cells
+~~~~~~~~~~~
+
+The netlist holds 88 spare groups named ``spare_g000`` to ``spare_g087``.
+Each has these cells, all LVT, with every input on one of the group's four
+tie-low nets (``spare_gNNN_low_a`` to ``_d``) and every output open:
+
+=========================================  ===============================
+Instances                                  Cell
+=========================================  ===============================
+``_nand2_a``, ``_nand2_b``                 NAND2xp5
+``_nor2_a``, ``_nor2_b``                   NOR2xp33
+``_inv_a``, ``_inv_b``                     INVx2
+``_and2``, ``_or2``                        AND2x2, OR2x2
+``_aoi22``, ``_oai22``                     AOI22xp5, OAI22xp5
+``_xor2``, ``_xnor2``                      XOR2xp5, XNOR2xp5
+``_buf``                                   BUFx4
+``_hold``                                  HB1xp67
+``_flop_a``, ``_flop_b``                   SDFHx1, clock, D, SI and SE tied
+``_tie_a`` to ``_tie_d``                   TIELOx1
+=========================================  ===============================
+
+64 groups stand on a staggered lattice (rows 11 um apart, groups 22 um
+apart, alternate rows offset by 11 um) and 24 along the core's edges and
+under the SRAM row. ``spares.txt`` and ``spares_groups.txt`` in the
+layout's folder list every spare with its place and every group with its
+grid point. Every point of the rows lies within 13.5 um of wire of the
+farthest logic cell of a complete group.
+
+A metal-only change that uses a spare disconnects its inputs from the tie
+net and connects them to the new signals, and connects its output. A spare
+flop's clock pin goes to the leaf net of the gate whose registers it joins,
+and its tree must be timed again. A spare flop can be stitched into a chain
+by an ECO, which then changes that chain's length and parity. The recovery
+stage left every path that was below 45 ps of setup at the slow corner as
+the timing ECO left it, and the worst setup slack is +35.0 ps, so a change
+of one spare gate and its wire (about 30 ps) can be absorbed on any path.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+=============================================  ===================================
+Figure (release 2.2 run)                       Value
+=============================================  ===================================
+worst setup slack                              +35.0 ps (functional mode, slow)
+worst hold slack                               +11.0 ps (fast, both modes)
+setup endpoints below 45 ps                    56 (61 before the recovery stage)
+power at the typical corner, workload          33.28 mW, leakage 0.63 mW inside
+static drop                                    1.73% (VSS), 1.29% (VDD)
+loop latency                                   21 core cycles (specification 24)
+=============================================  ===================================
+
+Clocks
+~~~~~~
+
+Balance the parent's tree against these arrivals of the rising edge over
+the 6,683 clock pins of ``core_clk`` and the 254 of ``ring_clk``, from the
+block's clock pin without the driving cell, derates included. The spare
+flops are sinks of no clock.
+
+With the ``BUFx8_ASAP7_75t_R`` driver of the constraints, the latest
+``core_clk`` arrival is 251.8 ps at the slow corner and 152.2 ps at the fast
+one.
+
+=======  =====================  =====================  =====================
+Corner   ``core_clk``           SRAM clock pins        ``ring_clk``
+=======  =====================  =====================  =====================
+slow     170.4 to 233.2 ps      171.6 to 233.2 ps      111.9 to 132.7 ps
+typical  130.2 to 176.7 ps      130.5 to 176.3 ps      85.0 to 100.2 ps
+fast     107.0 to 145.6 ps      107.5 to 145.2 ps      69.9 to 82.5 ps
+=======  =====================  =====================  =====================
+
+The timing models agreed with flat timing at the ports within 0.61 ps
+(``out_data`` setup at the slow corner) in the release 2.2 run.

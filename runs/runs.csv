@@ -41,3 +41,4 @@ l4_signoff,c484de3,signoff,38.60,,10.47,1,0,10268,l4_route.rst
 l4_closing,f117b79,signoff,38.60,,10.47,,0,10268,l4_signoff.rst
 release_2_0,3682a0a,signoff,38.60,,10.47,,0,10268,release_2_0.rst
 release_2_1,13be7a1,signoff,14.22,,8.93,,0,10034,release_2_1.rst
+release_2_2,9897a75,signoff,34.96,,10.96,,0,10190,release_2_2.rst
