@@ -567,9 +567,13 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)):
 	exit $$result
 
 # Flow of the continuous integration, through global placement and stitching
+# The design check must also fail on a flop whose clock pin is taken off in memory.
 ci-flow: $(BUILD)/$(PLACED).odb
 	$(LAYOUT) flow/check_design.tcl > $(BUILD)/check_design.log 2>&1; status=$$?; cat $(BUILD)/check_design.log | grep -v '^read '; test $$status -eq 0
 	! $(UNMATCHED) $(BUILD)/place_global.log $(BUILD)/check_design.log
+	DESIGN_CASE=tests/cases/clock_unclocked_flop.tcl $(LAYOUT) flow/check_design.tcl > $(BUILD)/check_design_case.log 2>&1 \
+		&& { echo "the design check passed a flop without a clock"; exit 1; }; \
+	grep -E '^FAIL|^Design checks' $(BUILD)/check_design_case.log; grep -q '^Design checks: [0-9]* failed' $(BUILD)/check_design_case.log
 
 # Floorplan and scan targets
 # The check must also fail on each bad case kept under tests/cases.

@@ -11,6 +11,12 @@ read_sdc constraints/func.sdc
 set db_block [ord::get_db_block]
 set failures 0
 
+# Apply a bad case in memory
+if {[info exists ::env(DESIGN_CASE)]} {
+    puts "Applying $::env(DESIGN_CASE)"
+    source $::env(DESIGN_CASE)
+}
+
 # Check for registers without a clock
 # The spare flops have their clock pin tied low until an ECO takes them, so they are counted and pass.
 with_output_to_variable text { check_setup -verbose -no_clock }
