@@ -172,6 +172,21 @@ stage's netlist (66 s), the early sign-off on that database and the
 floorplan check, and the other four levels' lock, design and bench with
 the lane benches.
 
+After the release run, the design check got a bad case of its own in CI's
+flow step. The clock report's case takes the clock pin of the core reset
+synchronizer's second stage off in memory, and the design check on the
+spare stage's database then fails as it must:
+
+.. code-block:: text
+
+   FAIL 1 register clock pins without a clock
+   FAIL 2 unconstrained endpoints
+   Design checks: 2 failed
+
+This changes no layout and no check of the release run. ``.ci/run`` in a
+clean clone of ``7e00feb``, which holds that step, passed 12 of 12 in
+549 s on an otherwise idle machine.
+
 Not done
 --------
 
