@@ -52,7 +52,8 @@ build() {
     (cd "$copy" && verilator --binary --timing --assert -Wno-fatal --timescale "$timescale" -j 4 -I"$rtl" \
         --top-module "$top" $defines -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir "$obj" \
         tests/models/*.v "${design_files[@]/#rtl\//$rtl/}" "${bench_files[@]}") > "$obj.log" 2>&1 \
-        || { tail -5 "$obj.log"; fail "bench build on $rtl failed"; }
+        || { grep -m 20 -E '(error|Error|Killed|No space)' "$obj.log"; tail -5 "$obj.log"; df -h "$obj" | tail -1
+             fail "bench build on $rtl failed"; }
 }
 
 # Run one bench run, with the copy's vector sets and the clock period last
