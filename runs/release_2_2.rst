@@ -187,6 +187,18 @@ This changes no layout and no check of the release run. ``.ci/run`` in a
 clean clone of ``7e00feb``, which holds that step, passed 12 of 12 in
 549 s on an otherwise idle machine.
 
+The project's CI run on ``52a3b72`` then failed one of its 12 steps: the
+gate assertions' bench build for the bad case ``flush_reset`` ended with
+make's exit code 2, and the log's last five lines held no compiler
+message. The same build had passed in both clean-clone runs above. When
+the next session began, the machine's disk had 1.8 GB free, less than one
+CI build folder takes (1.8 GB); that is the likely cause, and it was not
+proven. Build folders of earlier runs were deleted (96 GB free after), and
+``.ci/run`` now stops at once with less than 4 GB free for its build
+folder (seen to stop on a 100 MB folder) while a failed bench build shows
+the compiler's error lines and the free space. ``.ci/run`` in a clean
+clone of ``7fbfea8`` with an empty environment passed 12 of 12 in 643 s.
+
 Not done
 --------
 
