@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed twice against the block implementation specification
 by working concrete cases through it. Each row below gives the failing
-case, its severity, the fix that the plan (``doc/plan.rst``) now carries,
+case, its severity, the fix that the plan ("Whinchat-SOPT block plan") now carries,
 and the test or run that covers it. The state column says what has been run.
 
 First review

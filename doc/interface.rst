@@ -78,8 +78,8 @@ Adr  Name      Bytes  Fields                                       Reset
 0    NOISE     5      ``r`` [39:20], ``q`` [19:0], unsigned Q4.16  r 0x40000, q 0x00001
 1    WINDOW    1      tracking enable [2], length code [1:0]       0x04
 2    DELAY     2      ``RETURN_SLOT`` [11], D [10:0]               0x0040
-3    BYPASS    1      limit clear [3], clear [2], hold [1],        0x00
-                      identity [0]
+3    BYPASS    1      limit drop [4], limit clear [3], clear [2],  0x00
+                      hold [1], identity [0]
 4    STATUS    2      read only, see below                         0x0000
 5-7  reserved  1      read as 0, writes are ignored
 ===  ========  =====  ===========================================  ==============
@@ -92,7 +92,9 @@ counts as 1.0.
 STATUS holds the valid count of the last window [15:8], the tracking limit
 [2], tracking enabled [1] and pairs enabled [0]. Bits 7 to 3 are 0. The
 tracking limit and limit clear exist from release 1.1. In release 1.0
-BYPASS bit 3 reads 0 and ignores writes, and STATUS bit 2 is 0.
+BYPASS bit 3 reads 0 and ignores writes, and STATUS bit 2 is 0. Limit drop
+exists from release 2.3, and in earlier releases BYPASS bit 4 reads 0 and
+ignores writes.
 
 Ring frames
 -----------
@@ -200,6 +202,103 @@ ring reset alone               0 from the ring copy's reset; a read whose comman
                                copy of ``limit clear`` follows the BYPASS reset value 0, so a
                                flag held at 0 by it is re-armed)
 =============================  ================================================================
+
+Limit drop
+----------
+
+Near angle 2 = 90 degrees Stokes a correction scaled with a saturated
+secant or tangent entry is wrong in size, and a run of them can steer the
+tracker away from lock where the rates alone would carry it through the
+band. BYPASS bit 4 (``limit drop``) drops these corrections. While the core
+copy has ``limit drop`` set, a correction that carries the saturated mark,
+which is the mark that sets the tracking limit, is not taken. The angle
+and rate correction registers load 0 in the cycle in which they would load
+it, so the angles advance by their rates as after a window without a
+counted pair, and the rates keep their values. The core copy's value in
+cycle 10 of the loop table, when the correction is rounded into its
+register, decides. A correction without the mark is taken whatever the
+bit.
+
+Nothing else changes. The window, the gain recursion and the covariance go
+on as with ``limit drop`` = 0, so the recursion treats a window whose
+correction was dropped as a window with a counted pair. The tracking limit
+still sets, in the cycle in which the angles would have taken the dropped
+correction, so STATUS shows that the tracker is in the band. With
+``limit drop`` = 0 every result equals release 2.2's.
+
+You can set the bit when a STATUS read shows the tracking limit, or ahead
+of a band that you know the fiber will cross. While the bit is set, you can
+re-arm the tracking limit with ``limit clear`` and read STATUS again after
+a few windows. The flag sets again as long as marked corrections arrive,
+so a flag that stays 0 over windows with counted pairs shows that the
+tracker has left the band, and you can then write the bit 0. A BYPASS write
+sets all five bits, so write hold, clear, identity and ``limit clear`` with
+the values that they must keep.
+
+In the table, cycles 6 to 12 are those of the loop table in the block
+plan (section "Loop latency"), L is the cycle in which the last byte of a
+write is at the pins, and f and r are the cycles of a ring reset as in
+"Resets". The bounds follow from those of the core copy, which holds a
+written value no later than 28 ns after the start of cycle L + 3 and never
+before the third ``core_clk`` edge after the ``ring_clk`` edge that ends
+cycle L + 3.
+
+==============================  ================================================================
+Case                            Result
+==============================  ================================================================
+marked correction, bit 1        Dropped. The six correction registers load 0 at the end of cycle
+                                10. At the end of cycle 11 the angles advance by their rates
+                                alone, the rates keep their values and the tracking limit sets.
+marked correction, bit 0        Taken as in release 2.2. The correction registers load it at the
+                                end of cycle 10, and at the end of cycle 11 the angles and rates
+                                take it and the tracking limit sets.
+copy changes in cycle 10        The copy is loaded whole at one ``core_clk`` edge, so cycle 10
+                                sees either the old or the new bit, and the corrections of all
+                                three angles and rates are dropped or taken together. After a
+                                write in cycle L, a correction whose cycle 10 starts 28 ns or
+                                more after the start of cycle L + 3 follows the new bit. One
+                                whose cycle 10 starts before the third ``core_clk`` edge after
+                                the ``ring_clk`` edge that ends cycle L + 3 follows the old bit.
+hold, clear, tracking disabled  As with ``limit drop`` = 0. Hold, clear or a disabled tracker in
+                                cycle 10, or clear in any of cycles 6 to 10, drops every
+                                correction, marked or not, and the flag does not set. Hold or
+                                clear in cycle 11 keeps the angles and the flag from taking a
+                                correction that cycle 10 took or dropped. A tracker disabled
+                                only in cycle 11 still advances the angles, and a marked
+                                correction, dropped or not, still sets the flag.
+window without a counted pair   No correction and no mark, whatever the bit. The correction
+                                registers stay at 0, the flag does not change, and the recursion
+                                treats the window as one without a pair.
+tracking limit                  Sets at the end of cycle 11 for a marked correction that cycle
+                                10 took or dropped, at the edge at which the angles take it or
+                                would have taken it. It does not set if hold or clear is set in
+                                cycle 11 or the core copy has ``limit clear`` set. A STATUS read
+                                shows it within the bounds of "Tracking limit".
+core reset alone                The core copy holds 0 while the core's units are in reset, and
+                                the bit from BYPASS no later than 28 ns after they leave it. The
+                                fill count restarts, so no pair is taken for at least D + 64
+                                cycles (128 ns or more), and the first correction after the
+                                reset follows the bit as written. BYPASS keeps the bit, and the
+                                flag is 0 after the reset.
+ring reset alone                BYPASS takes 0. The core copy keeps the bit at least until cycle
+                                f + 4 and holds 0 no later than 28 ns after the start of cycle
+                                r + 4, when the ring's units leave reset. Marked corrections are
+                                then taken until you write the bit again. The angles, the rates
+                                and the flag are not touched.
+BYPASS write after ring reset   With the strobe low in cycle r + 4, the earliest frame has its
+                                bytes at the pins in cycles r + 5 to r + 7, and BYPASS holds the
+                                written bits from cycle r + 10. The core copy holds the bit from
+                                before the reset or 0 until it takes the written bit, no later
+                                than 28 ns after the start of cycle r + 10. It then keeps it,
+                                because the core takes the copies in the order in which the ring
+                                side held them. A frame whose strobe is already high in cycle
+                                r + 4 is not parsed.
+read of BYPASS                  Returns ``limit drop`` in bit 4 beside bits 3 to 0, as BYPASS
+                                holds it when the command byte is sampled, and 0 in bits 7 to 5.
+                                A read right after a write returns the written bit. The read
+                                shows the register, which the core copy can trail by up to
+                                28 ns.
+==============================  ================================================================
 
 Requests that meet
 ------------------

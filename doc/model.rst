@@ -71,7 +71,7 @@ memory is kept across ``reset``, as the SRAMs keep their words.
 The ring interface and its clock crossing are not modeled. ``config`` is a
 ``Config`` value that the model takes as the core's shadow copy in that
 cycle. Cycle 0 is the first cycle after core reset, in which the units
-leave reset and the input port opens (``doc/interface.rst``). The core copy
+leave reset and the input port opens ("Whinchat-SOPT interface"). The core copy
 holds the registers' reset values through core reset and is reloaded by
 the handshake after it, so the scenarios and vector sets give the model the
 reset values up to cycle 4 and the set's own values from cycle 5
