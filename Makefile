@@ -520,6 +520,119 @@ l4sp-signoff: l4sp-views
 	$(call report_beside,$(L4SP_BESIDE),checks); \
 	exit $$status
 
+# ECO 2: limit drop, a metal-only change on release 2.2's routed layout
+# The patches in eco2/ are applied to a copy of release 2.2's sources. The edit and the routing of the changed
+# nets run in release 2.2's copy, where its final layout and netlist lie, and write into the ECO's build folder.
+ECO2 := build/$(TOP)_eco2
+ECO2_BUILD := $(ECO2)/build/$(TOP)
+ECO2_PATCHES := $(L4SP_PATCHES) eco2/rtl.patch eco2/bench.patch
+ECO2_MAKE = $(MAKE) --no-print-directory -C $(ECO2) -f $(CURDIR)/Makefile
+ECO2_OUT = $(CURDIR)/$(ECO2_BUILD)
+ECO2_ROUTE_SCRIPTS := eco2/route_stage.sh eco2/hold_nets.py eco2/def_nets.py eco2/route_changed.tcl eco2/splice_nets.py \
+	eco2/dont_touch_list.tcl eco2/write_final.tcl
+.PHONY: eco2-sources eco2-synth eco2-netlist eco2-edit eco2-route eco2-gds eco2-views eco2-views-readback
+.PHONY: eco2-own-checks eco2-picture eco2-signoff eco2-equivalence-composed
+
+$(ECO2)/sources.sum: $(ECO2_PATCHES) $(ECO_SOURCES) l4/config.mk l4lp/config.mk l4sp/config.mk eco2/design.json l4/loop_latency.txt FORCE
+	$(stamp)
+$(ECO2)/design.json: $(ECO2)/sources.sum
+	rm -rf $(ECO2)/rtl $(ECO2)/model $(ECO2)/tests $(ECO2)/cases $(ECO2)/flow $(ECO2)/runs $(ECO2)/design.json
+	mkdir -p $(ECO2_BUILD) $(ECO2)/flow $(ECO2)/runs
+	cp -r rtl model tests $(ECO2)/
+	for patch in $(ECO2_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -p1 --forward --no-backup-if-mismatch -d $(ECO2) < $$patch || exit 1; \
+	done
+	for script in flow/*; do ln -sfn $(CURDIR)/$$script $(ECO2)/$$script; done
+	rm $(ECO2)/flow/config.mk
+	cat l4/config.mk l4lp/config.mk l4sp/config.mk > $(ECO2)/flow/config.mk
+	for link in constraints tools; do ln -sfn $(CURDIR)/$$link $(ECO2)/$$link; done
+	cp l4/loop_latency.txt $(ECO2)/runs/loop_latency.txt
+	cd $(ECO2) && python3 model/vectors.py --lanes 4 --out cases > vectors.log 2>&1 || { tail -5 vectors.log; exit 1; }
+	tail -1 $(ECO2)/vectors.log
+	sed 's|build/$(TOP)_eco2/||g' eco2/design.json > $@
+eco2-sources: $(ECO2)/design.json
+
+# Release 2.2's layout and netlist, built or confirmed by its own rules
+$(L4SP_BUILD)/final.odb $(L4SP_BUILD)/final.def $(L4SP_BUILD)/final.gds $(L4SP_BUILD)/synth.v: l4sp-gds ;
+
+# Synthesize the patched RTL afresh in the copy
+eco2-synth: $(ECO2)/design.json
+	$(ECO2_MAKE) synth
+$(ECO2_BUILD)/synth.v: eco2-synth ;
+
+# The same edit on release 2.2's synthesized netlist gives the reference for equivalence
+# Its registers must be exactly those that synthesis of the patched RTL names.
+$(ECO2_BUILD)/netlist.sum: $(L4SP_BUILD)/synth.v $(ECO2_BUILD)/synth.v eco2/limit_drop.tcl flow/setup.tcl constraints/func.sdc FORCE
+	$(stamp)
+$(ECO2_BUILD)/synth_patched.v: $(ECO2_BUILD)/netlist.sum
+	cd $(L4SP) && ECO_MODE=netlist ECO_BUILD=$(ECO2_OUT) $(LAYOUT) $(CURDIR)/eco2/limit_drop.tcl > $(ECO2_OUT)/edit_netlist.log 2>&1 \
+		|| { tail -20 $(ECO2_OUT)/edit_netlist.log; exit 1; }
+	grep -E '^ECO: (the edit|wrote)' $(ECO2_BUILD)/edit_netlist.log
+	for netlist in $@ $(ECO2_BUILD)/synth.v; do \
+		grep -oE '^\s*(DFF|SDF|ICG)[A-Za-z0-9_]* \S+' $$netlist | awk '{ print $$2 }' | sort > $$netlist.registers; \
+	done
+	diff $@.registers $(ECO2_BUILD)/synth.v.registers && echo "registers: $$(wc -l < $@.registers), the same as synthesis of the patched RTL"
+eco2-netlist: $(ECO2_BUILD)/synth_patched.v
+
+# Wire the spares on release 2.2's final layout
+$(ECO2_BUILD)/edit.sum: $(L4SP_BUILD)/final.odb eco2/limit_drop.tcl flow/setup.tcl $(L4SP)/flow/config.mk constraints/func.sdc FORCE
+	$(stamp)
+$(ECO2_BUILD)/edit.odb: $(ECO2_BUILD)/edit.sum
+	cd $(L4SP) && ECO_BUILD=$(ECO2_OUT) $(LAYOUT) $(CURDIR)/eco2/limit_drop.tcl > $(ECO2_OUT)/edit.log 2>&1 \
+		|| { tail -20 $(ECO2_OUT)/edit.log; exit 1; }
+	grep -E '^ECO: ([a-z_0-9]+ +spare_|[0-9]+ spares|unused)' $(ECO2_BUILD)/edit.log
+eco2-edit: $(ECO2_BUILD)/edit.odb
+
+# Route only the changed nets, with every other net held, and write the ECO's final layout
+$(ECO2_BUILD)/route.sum: $(ECO2_BUILD)/edit.odb $(L4SP_BUILD)/final.def $(ECO2_ROUTE_SCRIPTS) flow/setup.tcl FORCE
+	$(stamp)
+$(ECO2_BUILD)/final.odb: $(ECO2_BUILD)/route.sum
+	rm -rf $(ECO2_BUILD)/route
+	cd $(L4SP) && ECO_RELEASE_DEF=$(CURDIR)/$(L4SP_BUILD)/final.def ECO_EDITED_ODB=$(ECO2_OUT)/edit.odb \
+		ECO_EDITED_DEF=$(ECO2_OUT)/edit.def ECO_CHANGED_NETS=$(ECO2_OUT)/changed_nets.txt ECO_OUT=$(ECO2_OUT)/route \
+		LAYOUT="$(LAYOUT)" bash $(CURDIR)/eco2/route_stage.sh > $(ECO2_OUT)/route_stage.log 2>&1 \
+		|| { tail -20 $(ECO2_OUT)/route_stage.log; exit 1; }
+	grep -E '^(router|pass|held)' $(ECO2_BUILD)/route_stage.log
+	cp $(ECO2_BUILD)/route/final.def $(ECO2_BUILD)/route/final.v $(ECO2_BUILD)/
+	cp $(ECO2_BUILD)/route/final.odb $@
+$(ECO2_BUILD)/final.def $(ECO2_BUILD)/final.v: $(ECO2_BUILD)/final.odb ;
+eco2-route: $(ECO2_BUILD)/final.odb
+
+$(ECO2_BUILD)/gds.sum: $(ECO2_BUILD)/final.def flow/gds.py FORCE
+	$(stamp)
+$(ECO2_BUILD)/final.gds: $(ECO2_BUILD)/gds.sum
+	klayout -zz -r flow/gds.py -rd design=$(ECO2_BUILD)/final.def -rd out=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+		> $(ECO2_BUILD)/gds.log 2>&1 || { tail -20 $(ECO2_BUILD)/gds.log; exit 1; }
+eco2-gds: $(ECO2_BUILD)/final.gds
+	tail -1 $(ECO2_BUILD)/gds.log
+
+# Hand-off views of release 2.3, written and read back by the release's scripts in the copy
+ECO2_VIEWS := $(ECO2_BUILD)/views
+$(ECO2_BUILD)/views.sum: $(ECO2_BUILD)/final.odb $(ECO2_BUILD)/final.gds flow/views.tcl flow/views_timing.tcl constraints/shift.sdc FORCE
+	$(stamp)
+$(ECO2_VIEWS)/$(TOP).lef: $(ECO2_BUILD)/views.sum
+	@mkdir -p $(ECO2_VIEWS)
+	for view in func shift slow typical fast; do \
+		echo "writing the $$view views of release 2.3"; \
+		(cd $(ECO2) && VIEW=$$view $(LAYOUT) flow/views.tcl) > $(ECO2_VIEWS)/$$view.log 2>&1 || { tail -20 $(ECO2_VIEWS)/$$view.log; exit 1; }; \
+		grep -E '^(insertion|  SRAM|database|derated) ' $(ECO2_VIEWS)/$$view.log || true; \
+	done
+	cp $(ECO2_BUILD)/final.gds $(ECO2_VIEWS)/$(TOP).gds
+eco2-views: $(ECO2_VIEWS)/$(TOP).lef
+eco2-views-readback: $(ECO2_VIEWS)/$(TOP).lef
+	$(ECO2_MAKE) views-readback-only
+
+# The project's own checks on the ECO's layout and sources
+eco2-own-checks: $(ECO2_BUILD)/final.gds $(ECO2)/design.json
+	ECO2=$(ECO2) L4SP=$(L4SP) LAYOUT="$(LAYOUT)" bash eco2/own_checks.sh
+
+# Equivalence by composition, through release 2.2's proof, run in release 2.2's copy
+ECO2_EQ_DIR = $(CURDIR)/$(ECO2)/equivalence_composed
+eco2-equivalence-composed: $(ECO2_BUILD)/synth_patched.v
+	$(L4SP_MAKE) eco-equivalence-composed ECO=$(CURDIR)/$(ECO2) ECO_EQ_NETLIST=$(ECO2_OUT)/synth_patched.v \
+		ECO_EQ_COMPOSED_DIR=$(ECO2_EQ_DIR)
+
 # Sign-off of the whole block, the project's own checks and the read-back of the views
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT ?= build/signoff_full
