@@ -531,7 +531,7 @@ ECO2_OUT = $(CURDIR)/$(ECO2_BUILD)
 ECO2_ROUTE_SCRIPTS := eco2/route_stage.sh eco2/hold_nets.py eco2/def_nets.py eco2/route_changed.tcl eco2/splice_nets.py \
 	eco2/dont_touch_list.tcl eco2/write_final.tcl
 .PHONY: eco2-sources eco2-synth eco2-netlist eco2-edit eco2-route eco2-gds eco2-views eco2-views-readback
-.PHONY: eco2-own-checks eco2-picture eco2-signoff eco2-equivalence-composed
+.PHONY: eco2-own-checks eco2-picture eco2-signoff eco2-equivalence-composed eco2-reserve
 
 $(ECO2)/sources.sum: $(ECO2_PATCHES) $(ECO_SOURCES) l4/config.mk l4lp/config.mk l4sp/config.mk eco2/design.json l4/loop_latency.txt FORCE
 	$(stamp)
@@ -626,6 +626,15 @@ eco2-views-readback: $(ECO2_VIEWS)/$(TOP).lef
 # The project's own checks on the ECO's layout and sources
 eco2-own-checks: $(ECO2_BUILD)/final.gds $(ECO2)/design.json
 	ECO2=$(ECO2) L4SP=$(L4SP) LAYOUT="$(LAYOUT)" bash eco2/own_checks.sh
+
+# Endpoints below the reserve on release 2.2's layout and on the ECO's, by the same timer and extraction
+eco2-reserve: $(ECO2_BUILD)/final.odb
+	for layout in $(L4SP_BUILD) $(ECO2_BUILD); do \
+		echo "== $$layout"; \
+		(cd $(L4SP) && RESERVE_ODB=$(CURDIR)/$$layout/final.odb RESERVE_OUT=$(ECO2_OUT)/reserve_$$(basename $$(dirname $$(dirname $$layout))).txt \
+			$(LAYOUT) $(CURDIR)/eco2/reserve_count.tcl) > $(ECO2_BUILD)/reserve.log 2>&1 || { tail -5 $(ECO2_BUILD)/reserve.log; exit 1; }; \
+		grep -E '^(Reserve|Worst|New path)' $(ECO2_BUILD)/reserve.log; \
+	done
 
 # Equivalence by composition, through release 2.2's proof, run in release 2.2's copy
 ECO2_EQ_DIR = $(CURDIR)/$(ECO2)/equivalence_composed
