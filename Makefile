@@ -520,18 +520,17 @@ l4sp-signoff: l4sp-views
 	$(call report_beside,$(L4SP_BESIDE),checks); \
 	exit $$status
 
-# ECO 2: limit drop, a metal-only change on release 2.2's routed layout
-# The patches in eco2/ are applied to a copy of release 2.2's sources. The edit and the routing of the changed
-# nets run in release 2.2's copy, where its final layout and netlist lie, and write into the ECO's build folder.
+# Release 2.3 whinchat_sopt_eco2: release 2.2's design with limit drop and the handshake mend
+# The patches in eco2/ are applied to a copy of release 2.2's sources, and the level is laid out by release 2.2's
+# flow settings in its copy, spares and reserve included. The metal-only edit of release 2.2's layout that the
+# level used before is kept in eco2/metal_only/, outside the build.
 ECO2 := build/$(TOP)_eco2
 ECO2_BUILD := $(ECO2)/build/$(TOP)
 ECO2_PATCHES := $(L4SP_PATCHES) eco2/rtl.patch eco2/bench.patch
 ECO2_MAKE = $(MAKE) --no-print-directory -C $(ECO2) -f $(CURDIR)/Makefile
-ECO2_OUT = $(CURDIR)/$(ECO2_BUILD)
-ECO2_ROUTE_SCRIPTS := eco2/route_stage.sh eco2/hold_nets.py eco2/def_nets.py eco2/route_changed.tcl eco2/splice_nets.py \
-	eco2/dont_touch_list.tcl eco2/write_final.tcl
-.PHONY: eco2-sources eco2-synth eco2-netlist eco2-edit eco2-route eco2-gds eco2-views eco2-views-readback
-.PHONY: eco2-own-checks eco2-picture eco2-signoff eco2-equivalence-composed eco2-reserve
+.PHONY: eco2-sources eco2-synth eco2-floorplan eco2-place eco2-cts eco2-route eco2-final eco2-gds eco2-views
+.PHONY: eco2-views-readback eco2-own-checks eco2-reserve eco2-signoff eco2-picture eco2-ci-flow eco2-check-floorplan
+.PHONY: eco2-equivalence
 
 $(ECO2)/sources.sum: $(ECO2_PATCHES) $(ECO_SOURCES) l4/config.mk l4lp/config.mk l4sp/config.mk eco2/design.json l4/loop_latency.txt FORCE
 	$(stamp)
@@ -553,127 +552,72 @@ $(ECO2)/design.json: $(ECO2)/sources.sum
 	sed 's|build/$(TOP)_eco2/||g' eco2/design.json > $@
 eco2-sources: $(ECO2)/design.json
 
-# Release 2.2's layout and netlist, built or confirmed by its own rules
-$(L4SP_BUILD)/final.odb $(L4SP_BUILD)/final.def $(L4SP_BUILD)/final.gds $(L4SP_BUILD)/synth.v: l4sp-gds ;
-
-# Synthesize the patched RTL afresh in the copy
+# Stages of the level, run by the release's rules in the copy
 eco2-synth: $(ECO2)/design.json
 	$(ECO2_MAKE) synth
-$(ECO2_BUILD)/synth.v: eco2-synth ;
+	grep -E '^Chip area|cells$$' $(ECO2_BUILD)/synth.log | tail -3
+eco2-floorplan: eco2-synth
+	$(ECO2_MAKE) floorplan
+eco2-place: eco2-floorplan
+	$(ECO2_MAKE) place
+eco2-cts: eco2-place
+	$(ECO2_MAKE) cts
+eco2-route: eco2-cts
+	$(ECO2_MAKE) route
+eco2-final: eco2-route
+	$(ECO2_MAKE) final
+eco2-gds: eco2-final
+	$(ECO2_MAKE) gds
+eco2-views: eco2-gds
+	$(ECO2_MAKE) views
+eco2-ci-flow: eco2-synth
+	$(ECO2_MAKE) ci-flow
+eco2-check-floorplan: eco2-ci-flow
+	$(ECO2_MAKE) check-floorplan
+eco2-equivalence: eco2-ci-flow
+	$(ECO2_MAKE) equivalence
 
-# The same edit on release 2.2's synthesized netlist gives the reference for equivalence
-# Its registers must be exactly those that synthesis of the patched RTL names.
-$(ECO2_BUILD)/netlist.sum: $(L4SP_BUILD)/synth.v $(ECO2_BUILD)/synth.v eco2/limit_drop.tcl flow/setup.tcl constraints/func.sdc FORCE
-	$(stamp)
-$(ECO2_BUILD)/synth_patched.v: $(ECO2_BUILD)/netlist.sum
-	cd $(L4SP) && ECO_MODE=netlist ECO_BUILD=$(ECO2_OUT) $(LAYOUT) $(CURDIR)/eco2/limit_drop.tcl > $(ECO2_OUT)/edit_netlist.log 2>&1 \
-		|| { tail -20 $(ECO2_OUT)/edit_netlist.log; exit 1; }
-	grep -E '^ECO: (the edit|wrote)' $(ECO2_BUILD)/edit_netlist.log
-	for netlist in $@ $(ECO2_BUILD)/synth.v; do \
-		grep -oE '^\s*(DFF|SDF|ICG)[A-Za-z0-9_]* \S+' $$netlist | awk '{ print $$2 }' | sort > $$netlist.registers; \
-	done
-	diff $@.registers $(ECO2_BUILD)/synth.v.registers && echo "registers: $$(wc -l < $@.registers), the same as synthesis of the patched RTL"
-eco2-netlist: $(ECO2_BUILD)/synth_patched.v
-
-# Wire the spares on release 2.2's final layout
-$(ECO2_BUILD)/edit.sum: $(L4SP_BUILD)/final.odb eco2/limit_drop.tcl flow/setup.tcl $(L4SP)/flow/config.mk constraints/func.sdc FORCE
-	$(stamp)
-$(ECO2_BUILD)/edit.odb: $(ECO2_BUILD)/edit.sum
-	cd $(L4SP) && ECO_BUILD=$(ECO2_OUT) $(LAYOUT) $(CURDIR)/eco2/limit_drop.tcl > $(ECO2_OUT)/edit.log 2>&1 \
-		|| { tail -20 $(ECO2_OUT)/edit.log; exit 1; }
-	grep -E '^ECO: ([a-z_0-9]+ +spare_|[0-9]+ spares|unused)' $(ECO2_BUILD)/edit.log
-eco2-edit: $(ECO2_BUILD)/edit.odb
-
-# Route only the changed nets, with every other net held, and write the ECO's final layout
-$(ECO2_BUILD)/route.sum: $(ECO2_BUILD)/edit.odb $(L4SP_BUILD)/final.def $(ECO2_ROUTE_SCRIPTS) flow/setup.tcl FORCE
-	$(stamp)
-$(ECO2_BUILD)/final.odb: $(ECO2_BUILD)/route.sum
-	rm -rf $(ECO2_BUILD)/route
-	cd $(L4SP) && ECO_RELEASE_DEF=$(CURDIR)/$(L4SP_BUILD)/final.def ECO_EDITED_ODB=$(ECO2_OUT)/edit.odb \
-		ECO_EDITED_DEF=$(ECO2_OUT)/edit.def ECO_CHANGED_NETS=$(ECO2_OUT)/changed_nets.txt ECO_OUT=$(ECO2_OUT)/route \
-		LAYOUT="$(LAYOUT)" bash $(CURDIR)/eco2/route_stage.sh > $(ECO2_OUT)/route_stage.log 2>&1 \
-		|| { tail -20 $(ECO2_OUT)/route_stage.log; exit 1; }
-	grep -E '^(router|pass|held)' $(ECO2_BUILD)/route_stage.log
-	cp $(ECO2_BUILD)/route/final.def $(ECO2_BUILD)/route/final.v $(ECO2_BUILD)/
-	cp $(ECO2_BUILD)/route/final.odb $@
-$(ECO2_BUILD)/final.def $(ECO2_BUILD)/final.v: $(ECO2_BUILD)/final.odb ;
-eco2-route: $(ECO2_BUILD)/final.odb
-
-$(ECO2_BUILD)/gds.sum: $(ECO2_BUILD)/final.def flow/gds.py FORCE
-	$(stamp)
-$(ECO2_BUILD)/final.gds: $(ECO2_BUILD)/gds.sum
-	klayout -zz -r flow/gds.py -rd design=$(ECO2_BUILD)/final.def -rd out=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
-		> $(ECO2_BUILD)/gds.log 2>&1 || { tail -20 $(ECO2_BUILD)/gds.log; exit 1; }
-eco2-gds: $(ECO2_BUILD)/final.gds
-	tail -1 $(ECO2_BUILD)/gds.log
-
-# Hand-off views of release 2.3, written and read back by the release's scripts in the copy
-ECO2_VIEWS := $(ECO2_BUILD)/views
-$(ECO2_BUILD)/views.sum: $(ECO2)/design.json $(ECO2_BUILD)/final.odb $(ECO2_BUILD)/final.gds flow/views.tcl flow/views_timing.tcl constraints/shift.sdc FORCE
-	$(stamp)
-$(ECO2_VIEWS)/$(TOP).lef: $(ECO2_BUILD)/views.sum
-	@mkdir -p $(ECO2_VIEWS)
-	for view in func shift slow typical fast; do \
-		echo "writing the $$view views of release 2.3"; \
-		(cd $(ECO2) && VIEW=$$view $(LAYOUT) flow/views.tcl) > $(ECO2_VIEWS)/$$view.log 2>&1 || { tail -20 $(ECO2_VIEWS)/$$view.log; exit 1; }; \
-		grep -E '^(insertion|  SRAM|database|derated) ' $(ECO2_VIEWS)/$$view.log || true; \
-	done
-	cp $(ECO2_BUILD)/final.gds $(ECO2_VIEWS)/$(TOP).gds
-eco2-views: $(ECO2_VIEWS)/$(TOP).lef
-eco2-views-readback: $(ECO2_VIEWS)/$(TOP).lef
+# Views, their read-back and the project's own checks on the level's layout
+# The reserve count reads release 2.2's final layout beside the level's, so release 2.2 is built first.
+eco2-views-readback: eco2-views
 	$(ECO2_MAKE) views-readback-only
-
-# The project's own checks on the ECO's layout and sources
-# The mask list's bad case reads release 2.1's GDS, so release 2.1 is built first.
-ECO2_OWN_CHECKS = ECO2=$(ECO2) L4SP=$(L4SP) L4LP=$(L4LP) LAYOUT="$(LAYOUT)" bash eco2/own_checks.sh
-eco2-own-checks: $(ECO2_BUILD)/final.gds $(ECO2)/design.json l4lp-gds
+ECO2_OWN_CHECKS = ECO2=$(ECO2) L4SP=$(L4SP) LAYOUT="$(LAYOUT)" bash eco2/own_checks.sh
+eco2-own-checks: eco2-gds l4sp-gds
 	$(ECO2_OWN_CHECKS)
 
-# Endpoints below the reserve on release 2.2's layout and on the ECO's, by the same timer and extraction
-eco2-reserve: $(ECO2_BUILD)/final.odb
+# Endpoints below the reserve on release 2.2's layout and on release 2.3's, by the same timer and extraction
+eco2-reserve: eco2-gds l4sp-gds
 	for layout in $(L4SP_BUILD) $(ECO2_BUILD); do \
 		echo "== $$layout"; \
-		(cd $(L4SP) && RESERVE_ODB=$(CURDIR)/$$layout/final.odb RESERVE_OUT=$(ECO2_OUT)/reserve_$$(basename $$(dirname $$(dirname $$layout))).txt \
+		(cd $(L4SP) && RESERVE_ODB=$(CURDIR)/$$layout/final.odb RESERVE_OUT=$(CURDIR)/$(ECO2_BUILD)/reserve_$$(basename $$(dirname $$(dirname $$layout))).txt \
 			$(LAYOUT) $(CURDIR)/eco2/reserve_count.tcl) > $(ECO2_BUILD)/reserve.log 2>&1 || { tail -5 $(ECO2_BUILD)/reserve.log; exit 1; }; \
-		grep -E '^(Reserve|Worst|New path)' $(ECO2_BUILD)/reserve.log; \
+		grep -E '^(Reserve|Worst)' $(ECO2_BUILD)/reserve.log; \
 	done
 
-# Equivalence by composition, through release 2.2's proof, run in release 2.2's copy
-ECO2_EQ_DIR = $(CURDIR)/$(ECO2)/equivalence_composed
-ECO2_EQUIVALENCE_COMPOSED = $(L4SP_MAKE) eco-equivalence-composed ECO=$(CURDIR)/$(ECO2) ECO_EQ_NETLIST=$(ECO2_OUT)/synth_patched.v \
-	ECO_EQ_COMPOSED_DIR=$(ECO2_EQ_DIR)
-eco2-equivalence-composed: $(ECO2_BUILD)/synth_patched.v
-	$(ECO2_EQUIVALENCE_COMPOSED)
-
-# Layout picture with the spares that the edit used marked
-# The spares are taken from the edit's table, so the picture marks exactly what the change wired.
-eco2-picture: $(ECO2_BUILD)/final.def
-	test -s $(ECO2_BUILD)/limit_drop_table.txt
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_BUILD)/final.def PICTURE_WIDTH=700 PICTURE=$(ECO2_BUILD)/eco2.png \
-		PICTURE_MARK="$$(awk '$$1 == "use" { printf "%s ", $$3 }' $(ECO2_BUILD)/limit_drop_table.txt)" \
-		openroad -no_splash -no_init -exit eco/picture.tcl > $(ECO2_BUILD)/picture.log 2>&1 || { tail -5 $(ECO2_BUILD)/picture.log; exit 1; }
-	grep '^picture:' $(ECO2_BUILD)/picture.log
-	magick $(ECO2_BUILD)/eco2.png -fill none -stroke white -strokewidth 3 \
-		-draw "$$(awk '{ printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 10, $$2 }' $(ECO2_BUILD)/eco2.png.marks)" \
-		-colors 32 PNG8:doc/eco2_layout.png
+# Pictures of the level's placed and routed layout, with each spare group circled on the routed one
+eco2-picture: eco2-gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_BUILD)/place_detail.def PICTURE_WIDTH=600 PICTURE=$(ECO2_BUILD)/place_detail.png \
+		openroad -no_splash -no_init -exit flow/picture.tcl > $(ECO2_BUILD)/picture.log 2>&1 || { tail -5 $(ECO2_BUILD)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_BUILD)/final.def PICTURE_WIDTH=600 PICTURE=$(ECO2_BUILD)/final.png \
+		PICTURE_MARK='spare_g*_and2' openroad -no_splash -no_init -exit eco/picture.tcl > $(ECO2_BUILD)/picture.log 2>&1 \
+		|| { tail -5 $(ECO2_BUILD)/picture.log; exit 1; }
+	magick $(ECO2_BUILD)/final.png -fill none -stroke white -strokewidth 2 \
+		-draw "$$(awk '{ printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 5, $$2 }' $(ECO2_BUILD)/final.png.marks)" $(ECO2_BUILD)/final_marked.png
+	magick $(ECO2_BUILD)/place_detail.png $(ECO2_BUILD)/final_marked.png +append -colors 16 PNG8:doc/eco2_layout.png
 	ls -l doc/eco2_layout.png
 
-# The sign-off, the composed equivalence and the own checks with the read-back run side by side
-# The mask list's bad case compares release 2.1's GDS with release 2.2's, so release 2.1 must be built first.
-# The side jobs run without their make prerequisites, which this rule has built, because two makes that
-# confirm release 2.2's stages at once would race on its stamps.
+# Sign-off of the level, its own checks and the read-back of its views, side by side
+# The side job runs without its make prerequisites, which this rule has built, because two makes that confirm
+# release 2.2's stages at once would race on its stamps.
 ECO2_SIGNOFF_OUT ?= build/signoff_eco2
 ECO2_BESIDE := $(ECO2_BUILD)/beside
-eco2-signoff: $(ECO2_BUILD)/final.gds $(ECO2_VIEWS)/$(TOP).lef $(ECO2_BUILD)/synth.v $(ECO2_BUILD)/synth_patched.v \
-		$(ECO2)/design.json l4lp-gds
+eco2-signoff: eco2-views l4sp-gds
 	@rm -rf $(ECO2_BESIDE) && mkdir -p $(ECO2_BESIDE)
-	{ part=0; $(ECO2_EQUIVALENCE_COMPOSED) || part=1; echo $$part > $(ECO2_BESIDE)/equivalence.status; \
-	} > $(ECO2_BESIDE)/equivalence.log 2>&1 & \
 	{ part=0; $(ECO2_OWN_CHECKS) || part=1; \
 		$(ECO2_MAKE) views-readback-only || part=1; echo $$part > $(ECO2_BESIDE)/checks.status; \
 	} > $(ECO2_BESIDE)/checks.log 2>&1 & \
 	signoff run signoff/$(TOP)_eco2.toml --out $(ECO2_SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; wait; \
-	$(call report_beside,$(ECO2_BESIDE),equivalence checks); \
+	$(call report_beside,$(ECO2_BESIDE),checks); \
 	exit $$status
 
 # Sign-off of the whole block, the project's own checks and the read-back of the views
@@ -703,10 +647,10 @@ release-signoff: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef $(BUILD)/cts.odb
 
 # Every level, at most two side by side
 # A flat level's flow and sign-off can take close to 20 GB, so two at once fit the machine and three don't.
-# ECO 1 starts from release 1.0's layout and follows it, and ECO 2 follows releases 2.2 and 2.1, whose GDS its
-# mask list compares. Each level's wall time is printed with its result, and the machine's memory in use is
+# ECO 1 starts from release 1.0's layout and follows it, and release 2.3 follows release 2.2, whose layout its
+# reserve count reads. Each level's wall time is printed with its result, and the machine's memory in use is
 # sampled every 10 s for the peak.
-SIGNOFF_LEVELS := l4sp l4lp eco2 release l4 eco
+SIGNOFF_LEVELS := l4sp eco2 l4lp release l4 eco
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff:
 	@mkdir -p $(BUILD)
@@ -717,7 +661,7 @@ signoff:
 	echo "peak memory in use: $$(sort -n $(BUILD)/signoff_memory.log | tail -1) MB of $$(awk '/^MemTotal/ { printf "%d", $$2 / 1024 }' /proc/meminfo) MB"; \
 	exit $$status
 signoff-eco: signoff-release
-signoff-eco2: signoff-l4sp signoff-l4lp
+signoff-eco2: signoff-l4sp
 $(addprefix signoff-,$(SIGNOFF_LEVELS)):
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j 1 $(patsubst signoff-%,%-signoff,$@); result=$$?; \

@@ -1,37 +1,19 @@
 include = "signoff/whinchat_sopt_l4sp.limits.toml"
 design = "eco2/design.json"
 
-# ECO 2 on release 2.2's routed layout: limit drop in BYPASS bit 4
-# The reference netlist is release 2.2's synthesized netlist with the same edit, whose registers equal those of a
-# fresh synthesis of the patched RTL, and which the composed chain proves equal to that synthesis.
+# Release 2.3: release 2.2's design with limit drop and the handshake mend, from its own synthesis, laid out by
+# release 2.2's flow settings on its outline
 [files]
-synth = "build/whinchat_sopt_eco2/build/whinchat_sopt/synth_patched.v"
+synth = "build/whinchat_sopt_eco2/build/whinchat_sopt/synth.v"
 def = "build/whinchat_sopt_eco2/build/whinchat_sopt/final.def"
 gds = "build/whinchat_sopt_eco2/build/whinchat_sopt/final.gds"
 
-# Metal-only change
-# Every cell of release 2.2 stays where it is and at its size, and the wires and vias above M7 stay as they are,
-# so the change may touch M1 to M7 and V1 to V6 only.
+# Footprint of release 2.2
+# The block drops into release 2.2's place in the chip, so its ports, pins, pin order and outline stay.
 [frozen]
 start = "build/whinchat_sopt_l4sp/build/whinchat_sopt/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["M8", "M9", "V7", "V8"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.3 replaces release 2.2 in the same place of the chip"
 
 # Modes
 [[mode]]
@@ -71,10 +53,9 @@ from = ["u_ring_interface.u_config_source.request", "u_ring_interface.u_config_s
 reason = "request and acknowledge toggles of the configuration and STATUS handshakes, each into a two-flop synchronizer"
 
 # Register words held while their toggle crosses
-# The spare flop that holds the copy's bit 59 goes by its output net, eco2_held_bit.
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_interface.u_config_source.data_held", "eco2_held_bit", "u_ring_interface.u_status_source.data_held"]
+from = ["u_ring_interface.u_config_source.data_held", "u_ring_interface.u_status_source.data_held"]
 reason = "the register copy and STATUS are held from capture until the far side loads them, through a clock gate enabled by the synchronized request"
 
 # Power
