@@ -175,6 +175,10 @@ high again, both in the clock of the port:
   or later before the first frame, whose first byte is accepted at the
   earliest in cycle r + 5.
 
+At power-up the registers hold unknown values until the ring's units are
+first in reset, and a core released before then can load them into its copy
+until 28 ns after the ring's units leave reset.
+
 The Whinchat-SOPT interface, section Resets, gives the full table, and
 its section Registers the reset values.
 

@@ -90,7 +90,9 @@ as written and clamped to 64 to 1,024 where it is used. Length code 0, 1 and
 counts as 1.0.
 
 STATUS holds the valid count of the last window [15:8], the tracking limit
-[2], tracking enabled [1] and pairs enabled [0]. Bits 7 to 3 are 0. The
+[2], tracking enabled [1] and pairs enabled [0], which is 1 from the first
+window start after the fill count has reached D + 64 and 0 from core reset
+and from each fill restart. Bits 7 to 3 are 0. The
 tracking limit and limit clear exist from release 1.1. In release 1.0
 BYPASS bit 3 reads 0 and ignores writes, and STATUS bit 2 is 0. Limit drop
 exists from release 2.3, and in earlier releases BYPASS bit 4 reads 0 and
@@ -132,7 +134,9 @@ Reads. The block samples the addressed register when the command byte is in
 its input register, one cycle after the command byte was at the pins, and
 shifts that value out in the data bytes. A read therefore returns one
 consistent value even if STATUS changes while the frame passes. Data bytes
-beyond the register's length are forwarded unchanged.
+beyond the register's length are forwarded unchanged. A read shorter than
+``2 + Bytes`` carries the register's low bytes in the data bytes that it
+has.
 
 Core copy
 ---------
@@ -313,7 +317,8 @@ DELAY write in mid-traffic. When the core copy of D or ``RETURN_SLOT``
 changes, the fill count restarts and the correlator stops taking pairs. It
 takes pairs again from the first window start at which the count has
 reached D + 64, so no pair comes from a word written before the change. A
-write of the same value changes nothing.
+write of the same value changes nothing. A new written value restarts the
+fill even where the clamped D stays the same.
 
 WINDOW write in mid-traffic. A new length code takes effect at the next
 window start, and the window in progress closes with its old length.

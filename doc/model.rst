@@ -72,7 +72,7 @@ The ring interface and its clock crossing are not modeled. ``config`` is a
 ``Config`` value that the model takes as the core's shadow copy in that
 cycle. Cycle 0 is the first cycle after core reset, in which the units
 leave reset and the input port opens ("Whinchat-SOPT interface"). The core copy
-holds the registers' reset values through core reset and is reloaded by
+holds the registers' reset values from the second cycle of core reset and is reloaded by
 the handshake after it, so the scenarios and vector sets give the model the
 reset values up to cycle 4 and the set's own values from cycle 5
 (``SHADOW_LOAD_CYCLE`` in ``model/scenarios.py``). The testbench releases
@@ -100,13 +100,16 @@ RTL must follow the same reading, or the outputs differ.
   window without a close.
 * ``q/4`` and ``q/2`` in the predict step are ``q >> 2`` and ``q >> 1``.
 * ``L = D + N / 2 + 10`` in ``Lr`` takes D and N from the shadow copy of the
-  cycle it is formed in. The gain recursion takes q, r, D and N (for ``KA``)
-  from the shadow copy of the cycle before it starts. The scaling by ``log2 N`` in
-  ``v`` and in ``drate`` uses the length of the closed window.
+  cycle it is formed in. The scaling by ``log2 N`` in ``v`` and in
+  ``drate`` uses the length of the closed window.
 * A gain step that starts with the close in cycle c (cycle 6 of the loop
   table) takes ``P_u`` or ``P_p`` held in cycle c, and its gains and
   covariances are held from cycle c + 16. The corrections of that close use
-  the gains held in cycle c + 3.
+  the gains held in cycle c + 3. The step of the close in cycle 6 of the
+  loop table takes q, r, D and N of the shadow copy in cycle 5. The step
+  that a core reset starts in its last cycle takes the copy of the cycle
+  before, which holds the reset values only from the second cycle of the
+  units' reset.
 * In every cycle with clear set or tracking disabled, the held gains are
   zero, ``P_u`` and ``P_p`` take the start values, and a gain step restarts
   from the start values. The first gains appear 16 cycles after the last

@@ -311,13 +311,16 @@ Both bits exist from release 1.1, which adds them to release 1.0 by ECO.
 Gain recursion. The recursion does not depend on data, except for one bit
 (whether the window had a counted pair). It takes q, r, D and N through a
 register of its own, so these reach the recursion one cycle after the
-shadow copy changes. It starts in the cycle after a
-window's close and finishes within 16 cycles:
+shadow copy changes. The step of the close in cycle 6 of the loop table
+takes q, r, D and N of the shadow copy in cycle 5. The step that a core
+reset starts in its last cycle takes the copy of the cycle before, which
+holds the reset values only from the second cycle of the units' reset.
+Each step starts in the cycle of its close and finishes within 16 cycles:
 
 ================  ======  ===================================================
 Step              Cycles  Operation
 ================  ======  ===================================================
-predict           1       ``P11p = P11 + 2 P12 + P22 + q/4``, ``P12p = P12 + P22 + q/2``, ``P22p = P22 + q``, ``S = P11p + max(r, 1.0)``
+predict           1       ``P11p = P11 + 2 P12 + P22 + q/4``, ``P12p = P12 + P22 + q/2``, ``P22p = P22 + q``, ``S = min(P11p + max(r, 1.0), 2**20 - 1)``
 divide            10      ``inv = min(floor(2**36 / S), 2**20 - 1)``, radix 4, 2 bits a cycle
 gains             2       ``K1 = min(RNE(P11p inv, 16), 2**20 - 1)``, ``K2`` alike from ``P12p``
 covariance        2       ``P11u = P11p - RNE(K1 P11p, 20)``, ``P12u = P12p - RNE(K1 P12p, 20)``, ``P22u = P22p - RNE(K2 P12p, 20)``, and ``KA = min(RNE(K1, 6) + RNE(L K2, 6 + log2 N), 2**20 - 1)``
