@@ -66,7 +66,8 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # Ring and core crossings
 # The two clocks are asynchronous. Every crossing is a toggle through a two-flop synchronizer with its data held
-# stable while the toggle crosses, so the paths are bounded by one core period and have no hold check.
+# stable while the toggle crosses, also through a reset of either side from release 2.3 on, so the paths are
+# bounded by one core period and have no hold check.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks ring_clk]

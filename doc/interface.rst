@@ -148,20 +148,33 @@ flops. The ring side then takes a new copy and toggles again, so the loop
 runs all the time. The core copy is loaded whole, so it never holds a mix
 of two register values.
 
+The held copy has no reset. The ring side takes a new one only after the
+acknowledge of the last request has returned, so the held copy never
+changes while the core side may load it. A reset of the ring side sets the
+request back to 0, which can withdraw a request that the core side has
+half seen, and the core side can then still load the held copy for up to
+1 ns plus four ``core_clk`` cycles. After a ring reset the ring side
+therefore also waits 4 ``ring_clk`` cycles before its first new copy.
+
 After a write, the core copy holds the new value no later than 6
 ``ring_clk`` cycles plus 4 ``core_clk`` cycles after the start of cycle
 L + 3, that is 28 ns. The same bound holds after the release of either
 reset, counted from the cycle in which that domain's units leave reset.
 The bound contains one extra cycle of each clock for a synchronizer that
-resolves late. The unit test measured 23.4 ns at most. The copy never changes
+resolves late. The ring interface's unit test measured 25.3 ns at most on release
+2.3 (run record "Release 2.3 run"). The copy never changes
 before the third ``core_clk`` edge after the ``ring_clk`` edge that ends
 cycle L + 3, because the request passes two synchronizer flops before the
 load.
 
 STATUS crosses the other way with the same scheme. The core holds a
-snapshot stable and toggles, and the ring side loads its copy. A STATUS
-read returns a value that the core held at most 12 ``ring_clk`` cycles
-earlier.
+snapshot stable and toggles, and the ring side loads its copy. After a
+core reset the core waits 20 ``core_clk`` cycles before its first new
+snapshot, because the ring side can still load a withdrawn request for up
+to 1 ns plus four ``ring_clk`` cycles. A STATUS read returns a value that
+the core held at most 12 ``ring_clk`` cycles earlier. Every load of either
+copy takes a word that the other side held whole, also when one domain
+alone is reset.
 
 Tracking limit
 --------------

@@ -56,7 +56,7 @@ reason = "request and acknowledge toggles of the configuration and STATUS handsh
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_interface.u_config_source.data_held", "u_ring_interface.u_status_source.data_held"]
-reason = "the register copy and STATUS are held from capture until the far side loads them, through a clock gate enabled by the synchronized request"
+reason = "the register copy and STATUS have no reset and change only at a capture, which waits for the synchronized acknowledge of the last request and, after a reset, for a settle count that outlasts the far side's load of a withdrawn request, so each word is held from capture until the far side loads it"
 
 # Power
 # The derivative's supply points: bumps at about 50 um on each rail, on its M9 straps, over a grid of 3 by 3.

@@ -48,7 +48,7 @@ reason = "request and acknowledge toggles of the configuration and STATUS handsh
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_interface.u_config_source.data_held", "u_ring_interface.u_status_source.data_held"]
-reason = "the register copy and STATUS are held from capture until the far side loads them, through a clock gate enabled by the synchronized request"
+reason = "the register copy and STATUS are held from capture until the far side loads them, through a clock gate enabled by the synchronized acknowledge, except that a reset of the source side loads the reset value at once, which a load that the reset meets can take mixed"
 
 # Power
 # The derivative's supply points: bumps at about 50 um on each rail, on its M9 straps, over a grid of 3 by 3.
