@@ -38,7 +38,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 synth: $(BUILD)/synth.v
 
 # Layout stages, each from the one before
-$(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/floorplan.tcl
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/floorplan.tcl $(wildcard runs/pins.txt)
 $(BUILD)/scan_swap.sum: $(BUILD)/floorplan.odb flow/scan_swap.tcl
 $(BUILD)/pdn.sum: $(BUILD)/scan_swap.odb flow/pdn.tcl
 $(BUILD)/place_global.sum: $(BUILD)/pdn.odb flow/place_global.tcl
@@ -526,13 +526,14 @@ l4sp-signoff: l4sp-views
 # level used before is kept in eco2/metal_only/, outside the build.
 ECO2 := build/$(TOP)_eco2
 ECO2_BUILD := $(ECO2)/build/$(TOP)
-ECO2_PATCHES := $(L4SP_PATCHES) eco2/rtl.patch eco2/bench.patch
+ECO2_PATCHES := $(L4SP_PATCHES) eco2/rtl.patch eco2/bench.patch eco2/handshake.patch
 ECO2_MAKE = $(MAKE) --no-print-directory -C $(ECO2) -f $(CURDIR)/Makefile
 .PHONY: eco2-sources eco2-synth eco2-floorplan eco2-place eco2-cts eco2-route eco2-final eco2-gds eco2-views
 .PHONY: eco2-views-readback eco2-own-checks eco2-reserve eco2-signoff eco2-picture eco2-ci-flow eco2-check-floorplan
-.PHONY: eco2-equivalence
+.PHONY: eco2-equivalence eco2-pins
 
-$(ECO2)/sources.sum: $(ECO2_PATCHES) $(ECO_SOURCES) l4/config.mk l4lp/config.mk l4sp/config.mk eco2/design.json l4/loop_latency.txt FORCE
+$(ECO2)/sources.sum: $(ECO2_PATCHES) $(ECO_SOURCES) l4/config.mk l4lp/config.mk l4sp/config.mk eco2/config.mk eco2/pins.txt \
+		eco2/design.json l4/loop_latency.txt FORCE
 	$(stamp)
 $(ECO2)/design.json: $(ECO2)/sources.sum
 	rm -rf $(ECO2)/rtl $(ECO2)/model $(ECO2)/tests $(ECO2)/cases $(ECO2)/flow $(ECO2)/runs $(ECO2)/design.json
@@ -544,13 +545,19 @@ $(ECO2)/design.json: $(ECO2)/sources.sum
 	done
 	for script in flow/*; do ln -sfn $(CURDIR)/$$script $(ECO2)/$$script; done
 	rm $(ECO2)/flow/config.mk
-	cat l4/config.mk l4lp/config.mk l4sp/config.mk > $(ECO2)/flow/config.mk
+	cat l4/config.mk l4lp/config.mk l4sp/config.mk eco2/config.mk > $(ECO2)/flow/config.mk
 	for link in constraints tools; do ln -sfn $(CURDIR)/$$link $(ECO2)/$$link; done
 	cp l4/loop_latency.txt $(ECO2)/runs/loop_latency.txt
+	cp eco2/pins.txt $(ECO2)/runs/pins.txt
 	cd $(ECO2) && python3 model/vectors.py --lanes 4 --out cases > vectors.log 2>&1 || { tail -5 vectors.log; exit 1; }
 	tail -1 $(ECO2)/vectors.log
 	sed 's|build/$(TOP)_eco2/||g' eco2/design.json > $@
 eco2-sources: $(ECO2)/design.json
+
+# Pins of release 2.2, which the level's floorplan places as they are
+# The list is committed, and this target writes it again from release 2.2's final layout.
+eco2-pins: l4sp-gds
+	python3 eco2/release_pins.py $(L4SP_BUILD)/final.def > eco2/pins.txt
 
 # Stages of the level, run by the release's rules in the copy
 eco2-synth: $(ECO2)/design.json

@@ -151,7 +151,9 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
 # Repair setup, then hold at the fast corner
-repair_timing -setup
+# A level that keeps a reserve for metal-only changes repairs setup up to it.
+set setup_margin [setting_or SETUP_REPAIR_MARGIN ""]
+repair_timing -setup {*}[expr {$setup_margin eq "" ? "" : [list -setup_margin $setup_margin]}]
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

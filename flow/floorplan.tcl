@@ -173,7 +173,33 @@ set_io_pin_constraint -pin_names $ring_pins -region [format "bottom:%.3f-%.3f" $
 set test_pins [list scan_en test_mode]
 foreach bit {0 1 2 3 4 5 6 7} { lappend test_pins "scan_in\[$bit\]" "scan_out\[$bit\]" }
 set_io_pin_constraint -pin_names $test_pins -region [format "bottom:%.3f-%.3f" [expr {$ring_left - 30}] $ring_left]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+set pin_file [setting_or PIN_FILE ""]
+if {$pin_file eq ""} {
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+} else {
+    # Place each pin as the listed layout has it
+    # A level that takes an earlier release's place in the chip keeps that release's pins exactly.
+    set placed 0
+    set units ""
+    set file [open $pin_file]
+    foreach line [split [read $file] "\n"] {
+        regexp {units of (\d+) a micron} $line -> units
+        if {$line eq "" || [string index $line 0] eq "#"} { continue }
+        if {$units ne [$db_block getDbUnitsPerMicron]} { error "$pin_file gives no units or others than the database's" }
+        lassign $line name layer x0 y0 x1 y1
+        set term [$db_block findBTerm $name]
+        if {$term eq "NULL"} { error "pin $name of $pin_file is not a port of the design" }
+        foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+        $pin setPlacementStatus PLACED
+        incr placed
+    }
+    close $file
+    set ports [llength [lsearch -all -inline -not -regexp [lmap term [$db_block getBTerms] {$term getName}] {^(VDD|VSS)$}]]
+    if {$placed != $ports} { error "$placed pins placed from $pin_file, the design has $ports signal ports" }
+    puts "Pins: $placed placed from $pin_file"
+}
 
 # Save the floorplan
 write_db $build/floorplan.odb

@@ -29,7 +29,8 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair timing on the global routes
-repair_timing -setup
+set setup_margin [setting_or SETUP_REPAIR_MARGIN ""]
+repair_timing -setup {*}[expr {$setup_margin eq "" ? "" : [list -setup_margin $setup_margin]}]
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
