@@ -663,12 +663,13 @@ neither change reaches their layouts.
 Release 2.3 review
 ------------------
 
-The plan's section "ECO 2: limit drop as a metal-only change (release
-2.3)" was reviewed against the specification, the earlier sections of the
-plan, release 2.2's RTL, flow scripts and run record, and the sign-off
-command's notes before the edit was written. Findings C1 to C6 were found,
-and the plan was fixed as stated. The state column gives the release 2.3
-run (ECO 2's sign-off and own checks at ``bbdfdac``).
+Findings C1 to C6 were found in a review of the plan for release 2.3 as a
+metal-only change on release 2.2's routed database, before the edit was
+written. Release 2.3 is now laid out by a run of its own (plan, section
+"Release 2.3: limit drop and held handshake words"), so C1, C2, C3 and C5,
+which concern the edit, no longer apply to its layout; the state column
+gives what holds now, from the release 2.3 run at ``a4fdfe5``, and what
+the metal-only edit showed at ``0b40b69``.
 
 .. list-table::
    :header-rows: 1
@@ -689,7 +690,7 @@ run (ECO 2's sign-off and own checks at ``bbdfdac``).
        and from nothing else.
      - the edit's log, and the spare check's dont_touch step on the ECO's
        database with its bad table ``spare_table_unmarked.tcl``
-     - passes: 24 objects lifted, each named in the table; 1,747 spare cells and 341 spare nets keep dont_touch, and the bad table fails
+     - not applicable to the new layout, whose spares are all unused and keep dont_touch (spare check passes); the edit at ``0b40b69`` lifted 24 objects, each in its table
    * - C2
      - A spare flop that stores the complement of the RTL's bit fails the
        composed equivalence chain, and the sign-off's equivalence if the
@@ -699,7 +700,7 @@ run (ECO 2's sign-off and own checks at ``bbdfdac``).
        is built for QN.
      - the composed equivalence chain and the sign-off's equivalence on the
        ECO's database
-     - passes: the composed chain proves the reference netlist equal to the patched RTL, and sign-off's equivalence passes 6 of 6
+     - not applicable: the new layout's netlist is synthesized from the patched RTL, and sign-off's equivalence passes on it; the composed chain passed at ``0b40b69``
    * - C3
      - One gate at the root of the take tree also moves the saturated
        mark's and the taken correction's registers, so with ``limit drop``
@@ -709,7 +710,7 @@ run (ECO 2's sign-off and own checks at ``bbdfdac``).
        them, move to the new term, and the table lists each moved pin.
      - the bench's scenario in the band with the bit at 1 on the RTL and on
        the ECO's netlist, and the equivalence chain
-     - passes: run ``limit`` passes on the RTL and on both netlists (gate-level 24 of 24), and 19 planted faults were run (16 caught, three that cannot show at a port)
+     - superseded: the bit now acts in the scale stage, and the correction registers, the mark and the flag load on take as in release 2.2; run ``limit`` passes on the RTL and both netlists (gate-level 24 of 24), with the flag set in ``band_drop``
    * - C4
      - The 56 endpoints below +45 ps are the flow's count, and a count on
        the ECO taken with another timer can move with no design change.
@@ -717,7 +718,7 @@ run (ECO 2's sign-off and own checks at ``bbdfdac``).
      - Count with the same timer and extraction on release 2.2's final
        database and on the ECO's, and compare the two.
      - the reserve count of the own checks
-     - open: 56 on release 2.2 and 63 on the ECO, after three routings
+     - passes: 56 on release 2.2 and 0 on release 2.3, whose setup repair aims at 45 ps; the metal-only edit had 63
    * - C5
      - The router also moves neighbours and clock trunks, which can move
        arrivals beyond the hold margin and counts moved neighbours as
@@ -728,7 +729,7 @@ run (ECO 2's sign-off and own checks at ``bbdfdac``).
        and compare the rerouted nets and changed masks with the table.
      - the frozen check's figures, the mask list and hold at the fast
        corner
-     - passes: nets_rerouted 44, the 44 of the table, 0 cells moved, only M2 to M7 and V1 to V6 changed, hold +10.7 ps at the fast corner
+     - not applicable: release 2.3 is a new mask set; the edit at ``0b40b69`` rerouted its 44 nets on M2 to M7 only
    * - C6
      - CI might leave the level's lock, design and bench out, and its own
        scripts left out the four-state simulation.
@@ -736,14 +737,5 @@ run (ECO 2's sign-off and own checks at ``bbdfdac``).
      - CI runs lock, design and bench on ``whinchat_sopt_eco2`` on every
        landing, and the own checks include the four-state simulation.
      - CI's run and the level's own checks
-     - passes: CI at ``9778b83`` ran 14 of 14 steps, and the four-state simulation passes in the own checks
+     - passes: CI runs the full chain on release 2.3 (19 of 19 steps in two runs), and the four-state simulation passes in the own checks
 
-Finding C4 is not met. Three routings of the changed nets were measured
-with the reserve count: at the layers' own spacing the count rose from 56
-to 68, at twice the spacing for the rerouted nets to 63, and at three times
-the spacing to 65. With twice the spacing, and the nets that only gained
-pins started from their release wiring, it stayed at 63, and the router
-moved part of that wiring on 9 of those 12 nets. The new endpoints lie
-between +44.65 and +45.0 ps and lost their slack to coupling from the
-rerouted nets. The level's own checks therefore fail on the reserve count,
-and release 2.3 is not signed off on that target.

@@ -614,127 +614,61 @@ The timing models agreed with flat timing at the ports within 0.61 ps
 Release 2.3
 -----------
 
-Release 2.3 is ``whinchat_sopt_eco2``, release 2.2's routed database with
-ECO 2: BYPASS bit 4 (``limit drop``) wired from release 2.2's spare cells
-on M1 to M7, with every cell of release 2.2 where it was and at its size
-(plan, section "ECO 2: limit drop as a metal-only change (release 2.3)").
-Every figure here comes from the release 2.3 run, ECO 2's sign-off and own
-checks at commit ``bbdfdac`` (run record "Release 2.3 run"). Release 2.3
-is not signed off: it misses the setup reserve that the change must leave
-(section "New paths and the reserve").
+Release 2.3 is ``whinchat_sopt_eco2``, release 2.2's design with BYPASS
+bit 4 (``limit drop``) and register and STATUS handshakes that hold their
+word through a reset of either side, laid out by a run of its own with
+release 2.2's flow settings on release 2.2's outline and pins (plan,
+section "Release 2.3: limit drop and held handshake words"). Every figure
+here comes from the release 2.3 run at commit ``a4fdfe5`` (run record
+"Release 2.3 run").
 
 The changed register
 ~~~~~~~~~~~~~~~~~~~~
 
 BYPASS (address 3) gets bit 4, ``limit drop``, reset value 0. While its
-core copy is 1, a correction that carries the saturated mark is not taken:
-the angle and rate correction registers load 0, so the angles advance by
-their rates and the rates hold. The tracking limit in STATUS bit 2 still
-sets in the cycle in which the angles would have taken the dropped
-correction. With the bit at 0 every result equals release 2.2's. A BYPASS
-write sets all five bits, so your driver must write hold, clear, identity
-and ``limit clear`` with the values they must keep. The interface's
-section "Limit drop" gives the use and the case table.
+core copy is 1, a correction that carries the saturated mark loses its
+products with the saturated secant and tangent entries and keeps every
+other term, so the tracker keeps a fiber that crosses or stays in the band.
+The tracking limit in STATUS bit 2 sets as before. With the bit at 0 every
+result equals release 2.2's. You can set the bit before traffic and leave
+it set. A BYPASS write sets all five bits, so your driver must write hold,
+clear, identity and ``limit clear`` with the values they must keep. The
+interface's section "Limit drop" gives the case table.
+
+The handshakes
+~~~~~~~~~~~~~~
+
+In release 2.3 the held register copy and STATUS word have no reset, and
+after a reset of its own side each source waits (4 ``ring_clk`` cycles,
+or 20 ``core_clk`` cycles for STATUS) before it takes a new word, so every
+load takes a word that the other side held whole. The copy bounds of the
+interface hold as before. Releases 1.0 to 2.2 load the reset value into
+the held word at a reset of its side, so a reset of one domain alone can,
+about once in a few hundred resets, leave a core copy or a STATUS copy
+that mixes two words until the next round of the handshake (within 28 ns
+for the core copy, 12 ``ring_clk`` cycles for STATUS). With those
+releases, read STATUS again after a core reset alone, and expect one more
+fill restart after a ring reset alone.
 
 What is unchanged
 ~~~~~~~~~~~~~~~~~
 
-The ports, their edges, layers and positions, the LEF's outline and
-obstructions, the supply straps and points, the modes, port budgets,
-resets, clock gates and the other registers are release 2.2's, and so are
-the views' names and the way they are written and read back (``make
-eco2-views`` and ``make eco2-views-readback``, into
-``build/whinchat_sopt_eco2/build/whinchat_sopt/views``). The sign-off's
-frozen check found 0 changes to ports, pins, pin order, outline,
-placement, base layers and M8, M9, V7 and V8, and 0 cells added, removed,
-resized or moved.
+The ports, their edges, layers, positions and order, the outline, the
+supply straps and points, the modes, port budgets, resets, clock gates, the
+other registers, the spare grid and the views' names are release 2.2's.
+The sign-off's frozen check against release 2.2's final layout found no
+change to ports, pins, pin order or outline. Every mask is new, because
+the layout is.
 
-The masks that changed
-~~~~~~~~~~~~~~~~~~~~~~
+Test, spares and reserve
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layer-by-layer comparison of release 2.2's GDS with release 2.3's
-found 12 of 47 layers changed: M2 to M7 and V1 to V6. The base layers,
-M1, M8, M9, V7 and V8 are release 2.2's. The router rerouted the 44 nets
-that the edit changed and no other.
-
-Scan chains
-~~~~~~~~~~~
-
-The three new flops are stitched between chain neighbours of their own
-clock, which changes two chains. Chain 2 (``core_clk``) has 955 flops and
-chain 7 (``ring_clk``) 254. The other chains keep release 2.2's lengths
-(954 flops on chains 0, 1, 3, 4 and 5, 949 on chain 6). You must still
-assert the core reset after scan shift and capture.
-
-Spares used and left
-~~~~~~~~~~~~~~~~~~~~
-
-.. image:: eco2_layout.png
-   :width: 600
-   :alt: Routed layout of release 2.3 at commit 7a9e822 with the 13 used spares circled
-
-The edit used 13 spares, each the nearest unused one of its type to the
-point it serves, moved 79 pins of release 2.2's nets and lifted dont_touch
-from 24 objects, all listed in its table (``limit_drop_table.txt`` in the
-layout's folder).
-
-==================  ========================  ===========  ===========================
-Function            Spare                     Distance     Role
-==================  ========================  ===========  ===========================
-bypass_bit          ``spare_g005_flop_a``     8.2 um       BYPASS bit 4 (ring)
-held_bit            ``spare_g005_flop_b``     6.1 um       the held copy's bit 59
-copy_bit            ``spare_g048_flop_b``     7.3 um       the core copy's bit 59
-bypass_write        ``spare_g005_or2``        4.2 um       the bit's load enable
-bypass_next         ``spare_g005_oai22``      3.0 um       the bit's next state
-held_next           ``spare_g005_nor2_a``     2.0 um       the held bit's next state
-copy_next           ``spare_g048_nor2_b``     1.5 um       the copy's next state
-read_term           ``spare_g067_or2``        4.8 um       the read of bit 4
-read_product        ``spare_g067_and2``       4.4 um       the read of bit 4
-keep_mark           ``spare_g030_or2``        10.7 um      the mark with the bit
-correction_load     ``spare_g036_and2``       7.2 um       the correction registers'
-                                                           take term
-correction_load_1   ``spare_g035_buf``        9.2 um       its buffer
-correction_load_2   ``spare_g028_inv_a``      6.3 um       its inverted branch
-==================  ========================  ===========  ===========================
-
-These spares are left for the next change:
-
-======  =====  ======  =====  =====  ======  =====  =====  ======  ======  ======  =====
-and2    aoi22  buf     flop   hold   inv     nand2  nor2   oai22   or2     xnor2   xor2
-======  =====  ======  =====  =====  ======  =====  =====  ======  ======  ======  =====
-86      88     87      173    88     175     176    174    87      85      88      88
-======  =====  ======  =====  =====  ======  =====  =====  ======  ======  ======  =====
-
-81 groups are still complete. 94.3% of the row points lie within 15 um of
-wire of one of them, and the worst point, at (50.90, 53.59) um, is more
-than 20 um from any, so a change near the tracker's correction registers
-must take spares from a group that this change used.
-
-New paths and the reserve
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Every new path meets its limits with room. Measured with the flow's timer
-and extraction on the ECO's final database:
-
-==========================  ============================  ============================
-New net                     Worst setup (slow)            Worst hold (fast)
-==========================  ============================  ============================
-``eco2_correction_load``    +323.1 ps                     +87.4 ps
-``eco2_keep_mark``          +430.0 ps                     +108.7 ps
-``eco2_copy_bit``           +432.9 ps                     +23.7 ps (shift link)
-``eco2_held_bit``           +699.1 ps                     +41.6 ps (shift link)
-``eco2_bypass_bit``         +3767.4 ps                    +19.8 ps (shift link)
-``eco2_read_product``       +3412.0 ps                    +43.3 ps
-==========================  ============================  ============================
-
-Hold in shift mode at the fast corner on the six new chain links is at
-least +11.25 ps. The reserve is not kept whole. The same timer and
-extraction count 56 setup endpoints below +45 ps on release 2.2's final
-database and 63 on release 2.3's. The seven new ones are tracker and
-rotator endpoints between +44.65 and +45.0 ps whose cells did not change
-and which lost slack to coupling from the rerouted nets. The worst setup
-slack is unchanged (+35.0 ps by sign-off), so a change of one spare gate
-and its wire can still be absorbed on any path.
+Chains 0 to 5 have 955 flops, chain 6 has 949 and chain 7 (``ring_clk``)
+257. You must still assert the core reset after scan shift and capture.
+The 88 spare groups are all complete and unused, and every row point lies
+within 13.5 um of wire of a group. No setup endpoint lies below the 45 ps
+reserve at the slow corner (release 2.2: 56), so a metal-only change of one
+spare gate and its wire can be absorbed on any path.
 
 Timing and power
 ~~~~~~~~~~~~~~~~
@@ -742,11 +676,10 @@ Timing and power
 =============================================  ===================================
 Figure (release 2.3 run)                       Value
 =============================================  ===================================
-worst setup slack                              +35.0 ps (functional mode, slow)
-worst hold slack                               +10.7 ps (fast, both modes)
-setup endpoints below 45 ps                    63 (release 2.2: 56)
-power at the typical corner, workload          33.28 mW, leakage 0.63 mW inside
-static drop                                    1.73% (VSS), 1.29% (VDD)
+worst setup slack                              +44.6 ps (functional mode, slow)
+worst hold slack                               +7.3 ps (shift mode, fast)
+power at the typical corner, workload          33.37 mW, leakage 0.63 mW inside
+static drop                                    1.71% and 1.30%
 loop latency                                   21 core cycles (specification 24)
 =============================================  ===================================
 
@@ -754,17 +687,17 @@ Clocks
 ~~~~~~
 
 Balance the parent's tree against these arrivals of the rising edge over
-the 6,684 clock pins of ``core_clk`` and the 256 of ``ring_clk``, from the
-block's clock pin without the driving cell, derates included. The 173
-unused spare flops are sinks of no clock.
+the 6,689 clock pins of ``core_clk`` and the 259 of ``ring_clk``, from the
+block's clock pin with its driving cell, derates included. The 176 spare
+flops are sinks of no clock.
 
-=======  =====================  =====================  =====================
-Corner   ``core_clk``           SRAM clock pins        ``ring_clk``
-=======  =====================  =====================  =====================
-slow     170.4 to 233.2 ps      171.6 to 233.2 ps      111.9 to 133.7 ps
-typical  130.2 to 176.7 ps      130.5 to 176.2 ps      85.0 to 101.0 ps
-fast     107.0 to 145.6 ps      107.5 to 145.1 ps      69.9 to 83.0 ps
-=======  =====================  =====================  =====================
+=======  =====================  =====================
+Corner   ``core_clk``           ``ring_clk``
+=======  =====================  =====================
+slow     181.7 to 250.7 ps      119.3 to 144.1 ps
+typical  134.8 to 183.9 ps      89.7 to 107.5 ps
+fast     108.2 to 148.8 ps      73.3 to 87.5 ps
+=======  =====================  =====================
 
-The timing models agreed with flat timing at the ports within 0.61 ps
-(``out_data`` setup at the slow corner).
+The timing models agreed with flat timing at the ports within 0.56 ps.
+

@@ -224,33 +224,35 @@ Limit drop
 ----------
 
 Near angle 2 = 90 degrees Stokes a correction scaled with a saturated
-secant or tangent entry is wrong in size, and a run of them can steer the
-tracker away from lock where the rates alone would carry it through the
-band. BYPASS bit 4 (``limit drop``) drops these corrections. While the core
-copy has ``limit drop`` set, a correction that carries the saturated mark,
-which is the mark that sets the tracking limit, is not taken. The angle
-and rate correction registers load 0 in the cycle in which they would load
-it, so the angles advance by their rates as after a window without a
-counted pair, and the rates keep their values. The core copy's value in
-cycle 10 of the loop table, when the correction is rounded into its
-register, decides. A correction without the mark is taken whatever the
-bit.
+secant or tangent entry is wrong in size. BYPASS bit 4 (``limit drop``)
+drops the part that the saturated entries scale. While the core copy has
+``limit drop`` set, a correction that carries the saturated mark, which is
+the mark that sets the tracking limit, keeps every term that no secant or
+tangent entry scales: the term of angle 2, the unscaled residual term of
+angle 3 and the stored-minus-predicted terms of all three angles. Its
+products with the saturated secant (angle 1) and tangent (angle 3) are 0.
+The residual along the axis that angles 1 and 3 share at the pole is then
+still corrected, through angle 3, and the fiber stays tracked while it
+crosses the band or stays in it. The core copy's value in cycle 7 of the
+loop table, when the scaled residual is registered, decides. A correction
+without the mark is taken whatever the bit.
 
-Nothing else changes. The window, the gain recursion and the covariance go
-on as with ``limit drop`` = 0, so the recursion treats a window whose
-correction was dropped as a window with a counted pair. The tracking limit
-still sets, in the cycle in which the angles would have taken the dropped
-correction, so STATUS shows that the tracker is in the band. With
-``limit drop`` = 0 every result equals release 2.2's.
+Nothing else changes. The correction is rounded, registered and taken as
+with ``limit drop`` = 0, the window, the gain recursion and the covariance
+go on as before, and the tracking limit sets as before, so STATUS shows
+that the tracker is in the band. With ``limit drop`` = 0 every result
+equals release 2.2's.
 
-You can set the bit when a STATUS read shows the tracking limit, or ahead
-of a band that you know the fiber will cross. While the bit is set, you can
-re-arm the tracking limit with ``limit clear`` and read STATUS again after
-a few windows. The flag sets again as long as marked corrections arrive,
-so a flag that stays 0 over windows with counted pairs shows that the
-tracker has left the band, and you can then write the bit 0. A BYPASS write
-sets all five bits, so write hold, clear, identity and ``limit clear`` with
-the values that they must keep.
+You can set the bit before traffic and keep it set, or set it when a STATUS
+read shows the tracking limit. A fiber that enters the band and stays there
+stays settled with the bit set, with no more decision errors than with the
+bit at 0 (reference model document, section "Fiber and scenarios"). The flag
+sets again in every window with marked corrections, so you can re-arm it
+with ``limit clear`` and read STATUS after a few windows to see whether
+the tracker is still in the band. You need not clear ``limit drop`` when
+the tracker leaves the band, because it acts only on marked corrections. A
+BYPASS write sets all five bits, so write hold, clear, identity and
+``limit clear`` with the values that they must keep.
 
 In the table, cycles 6 to 12 are those of the loop table in the block
 plan (section "Loop latency"), L is the cycle in which the last byte of a
@@ -263,32 +265,34 @@ cycle L + 3.
 ==============================  ================================================================
 Case                            Result
 ==============================  ================================================================
-marked correction, bit 1        Dropped. The six correction registers load 0 at the end of cycle
-                                10. At the end of cycle 11 the angles advance by their rates
-                                alone, the rates keep their values and the tracking limit sets.
-marked correction, bit 0        Taken as in release 2.2. The correction registers load it at the
-                                end of cycle 10, and at the end of cycle 11 the angles and rates
-                                take it and the tracking limit sets.
-copy changes in cycle 10        The copy is loaded whole at one ``core_clk`` edge, so cycle 10
-                                sees either the old or the new bit, and the corrections of all
-                                three angles and rates are dropped or taken together. After a
-                                write in cycle L, a correction whose cycle 10 starts 28 ns or
-                                more after the start of cycle L + 3 follows the new bit. One
-                                whose cycle 10 starts before the third ``core_clk`` edge after
-                                the ``ring_clk`` edge that ends cycle L + 3 follows the old bit.
+marked correction, bit 1        The scaled residual registers load 0 for angle 1 and the unscaled
+                                term alone for angle 3 at the end of cycle 7, and angle 2's term
+                                as always. The correction registers load the result at the end
+                                of cycle 10, and at the end of cycle 11 the angles and rates take
+                                it and the tracking limit sets.
+marked correction, bit 0        Taken as in release 2.2, with the secant and tangent products, at
+                                the same cycles, and the tracking limit sets.
+copy changes in cycle 7         The copy is loaded whole at one ``core_clk`` edge, so cycle 7 sees
+                                either the old or the new bit, and both products are dropped or
+                                kept together. After a write in cycle L, a correction whose cycle
+                                7 starts 28 ns or more after the start of cycle L + 3 follows the
+                                new bit. One whose cycle 7 starts before the third ``core_clk``
+                                edge after the ``ring_clk`` edge that ends cycle L + 3 follows
+                                the old bit. A change in cycles 8 to 11 does not touch a
+                                correction already scaled.
 hold, clear, tracking disabled  As with ``limit drop`` = 0. Hold, clear or a disabled tracker in
                                 cycle 10, or clear in any of cycles 6 to 10, drops every
                                 correction, marked or not, and the flag does not set. Hold or
                                 clear in cycle 11 keeps the angles and the flag from taking a
-                                correction that cycle 10 took or dropped. A tracker disabled
-                                only in cycle 11 still advances the angles, and a marked
-                                correction, dropped or not, still sets the flag.
+                                correction that cycle 10 took. A tracker disabled only in cycle
+                                11 still advances the angles, and a marked correction still sets
+                                the flag.
 window without a counted pair   No correction and no mark, whatever the bit. The correction
                                 registers stay at 0, the flag does not change, and the recursion
                                 treats the window as one without a pair.
 tracking limit                  Sets at the end of cycle 11 for a marked correction that cycle
-                                10 took or dropped, at the edge at which the angles take it or
-                                would have taken it. It does not set if hold or clear is set in
+                                10 took, whatever the bit, at the edge at which the angles take
+                                it. It does not set if hold or clear is set in
                                 cycle 11 or the core copy has ``limit clear`` set. A STATUS read
                                 shows it within the bounds of "Tracking limit".
 core reset alone                The core copy holds 0 while the core's units are in reset, and
@@ -300,7 +304,7 @@ core reset alone                The core copy holds 0 while the core's units are
 ring reset alone                BYPASS takes 0. The core copy keeps the bit at least until cycle
                                 f + 4 and holds 0 no later than 28 ns after the start of cycle
                                 r + 4, when the ring's units leave reset. Marked corrections are
-                                then taken until you write the bit again. The angles, the rates
+                                then taken whole until you write the bit again. The angles, the rates
                                 and the flag are not touched.
 BYPASS write after ring reset   With the strobe low in cycle r + 4, the earliest frame has its
                                 bytes at the pins in cycles r + 5 to r + 7, and BYPASS holds the

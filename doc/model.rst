@@ -149,6 +149,46 @@ cycle it set in ``limit_set_cycle``.
 flag after the set to ``NAME_cfg.hex``, as the guide *Vector sets*
 describes.
 
+Limit drop
+----------
+
+From release 2.3, BYPASS bit 4 (``limit_drop`` in ``Config``) takes the
+saturated entries out of a marked correction. The model of release 2.3 is
+``model/`` with release 2.2's patches and ``eco2/bench.patch`` applied,
+which ``make eco2-sources`` writes to ``build/whinchat_sopt_eco2/model``.
+
+* With ``limit_drop`` 1 in cycle 7 of the loop table (``SCALE_LAG`` cycles
+  before the correction is formed) and the mark set, ``jacobian_scale``
+  gives ``(0, sat(-u3), sat(u2))`` instead of ``(sat(rne(u1 SEC, 10)),
+  sat(-u3), sat(u2 - rne(u1 TAN, 10)))``. Every stored-minus-predicted
+  term, the gains, the rounding and the mark are those of ``limit_drop``
+  0.
+* The band scenarios take angle 2 linearly from 0 to 2^19 over cycles 0 to
+  20,000 and hold it there, with angle 3 at 0 and angle 1 still or turning
+  from cycle 2,000 at 200 krad/s Stokes, at D = 64 and four lanes. They are
+  judged over cycles 30,000 to 42,000 by the settling rule below and by
+  the decisions: no on-time decision may be wrong among the samples whose
+  7-bit input did not clamp. About a third of the on-time samples clamp in
+  the band, and their decisions fail at either value of the bit.
+
+The table was made by ``python3 model/scenarios.py --lanes 4 --only band``
+in ``build/whinchat_sopt_eco2`` at commit ``a4fdfe5``:
+
+=====================  ==========  ===========  ===========  ====================  ==========
+Scenario               Limit drop  Worst, mrad  Floor, mrad  Wrong decisions       Limit flag
+=====================  ==========  ===========  ===========  ====================  ==========
+``band_stay``          0           26.7         11.2         0 of 15,897           window 1153
+``band_stay_drop``     1           30.8         10.9         0 of 15,897           window 1153
+``band_still``         0           22.4         10.5         0 of 13,916           window 1158
+``band_still_drop``    1           26.3         10.4         0 of 13,916           window 1158
+=====================  ==========  ===========  ===========  ====================  ==========
+
+"Worst" is the largest mean residual of a 16-cycle window in the judged
+cycles. The vector set ``band_drop`` is a shorter run of the same fiber
+with angle 1 turning, which ``vectors.py`` judges over cycles 6,000 to
+11,999 in the same way (worst window 33.0 mrad, 0 of 8,158 decisions
+wrong) and refuses to write if the judgment fails.
+
 Equalizer
 ---------
 

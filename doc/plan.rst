@@ -782,186 +782,95 @@ the power figure.
 ``make signoff`` signs off the spare-cell level first, then the four
 earlier levels, with at most two levels side by side (ECO 1 after release
 1.0), because a flat level's flow and sign-off can take close to 20 GB of
-the machine's 47 GB. CI runs the full chain on the spare-cell level, with
-its flow through the spare stage, and lock, design and bench on the other
-four.
+the machine's 47 GB.
 
-ECO 2: limit drop as a metal-only change (release 2.3)
-------------------------------------------------------
+Release 2.3: limit drop and held handshake words
+------------------------------------------------
 
-Release 2.3 (``whinchat_sopt_eco2``) adds BYPASS bit 4, ``limit drop``, to
-release 2.2 as a metal-only change on its routed database. While the bit is
-set, a correction that carries the saturated mark is not taken, as
-"Whinchat-SOPT interface", section "Limit drop", specifies. Every cell of
-release 2.2 stays where it is at its size, and the change is wired from
-spare cells on the metal and via layers alone. It is the first use of the
-spares, so it also measures what the spare grid and the 45 ps reserve were
-planned for.
+Release 2.3 (``whinchat_sopt_eco2``) is release 2.2's design with two
+changes. BYPASS bit 4, ``limit drop``, takes the products with a saturated
+secant or tangent entry out of a marked correction, as "Whinchat-SOPT
+interface", section "Limit drop", specifies. The register and STATUS
+handshakes hold their word through a reset of either side (section "Core
+copy"). Both change the RTL, so the level is synthesized from its own
+patched RTL and laid out by a run of its own with release 2.2's flow
+settings, on release 2.2's outline and pins.
 
-The sources are ``eco2/``, patches for ``patch -p1`` (one for the RTL, one
-for the model, testbench and vector sets) that are applied to a copy of
-release 2.2's sources, as ``eco/`` is for release 1.1. The model is changed
-only in that copy, so the locked model stays as it is, and the patched
-model is bit-exact for the new bit. ``signoff/whinchat_sopt_eco2.toml``
-includes release 2.2's locked limits, so every limit of release 2.2 holds,
-the power goal of at most 34.0 mW on the whole workload included. The
-build folder is ``build/whinchat_sopt_eco2/`` and the make targets are
-``eco2-*``.
+The sources are ``eco2/``, patches for ``patch -p1`` applied to a copy of
+release 2.2's sources: one for the RTL, one for the model, testbench and
+vector sets, and one for the handshake and its bench case. The model is
+changed only in that copy, so the locked model stays as it is.
+``signoff/whinchat_sopt_eco2.toml`` includes release 2.2's locked limits,
+so every limit of release 2.2 holds, the power goal of at most 34.0 mW on
+the whole workload included. The build folder is
+``build/whinchat_sopt_eco2/`` and the make targets are ``eco2-*``.
 
-RTL change. In the tracker the take term stays as it is for the saturated
-mark's register (``saturated_correction``) and for ``correction_taken``. A
-second term, ``take & ~(saturated_10 & cfg_limit_drop)``, loads the six
-angle and rate correction registers. In the ring interface BYPASS widens to
-five bits and the register copy to 60 bits, with the new bit at the top
-(bit 59), and the read multiplexer returns it in bit 4 of a BYPASS read. In
-the netlist that is three new register bits, one term of the read
-multiplexer and the split take term, about three flops and twelve gates by
-the plan's estimate. Each flop sits on the leaf of the gate whose
-registers it joins, all inside ``u_ring_interface``:
+Limit drop. Near angle 2 = 90 degrees Stokes angles 1 and 3 turn about
+nearly the same axis. The secant and tangent entries then scale the first
+turned residual ``u1`` by nearly equal and opposite factors, which the
+tables clamp at +-8191, so that part of the correction is wrong in size.
+The second turned residual ``u2`` reaches angle 3 unscaled and corrects the
+axis that angles 1 and 3 share, and ``-u3`` corrects angle 2. With the bit
+set and the mark raised, the scale stage therefore registers 0 for angle 1
+and ``u2`` alone for angle 3, and keeps angle 2's term. The innovation,
+with the stored-minus-predicted term of every angle, the gains, the
+rounding and the correction registers are those of release 2.2. The
+choice is a multiplexer at the scaled registers' inputs, behind the
+multipliers, and its select is the registered secant and tangent compare
+with the core copy's bit. In the ring interface BYPASS widens to five bits
+and the register copy to 60, with the new bit at the top.
 
-==================================  ==================================  ==========
-Register bit                        Clock gate of its leaf              Clock
-==================================  ==================================  ==========
-``bypass_register[4]``              ``u_register_gate``                 ring_clk
-``u_config_source.data_held[59]``   ``u_config_source.u_data_gate``     ring_clk
-``u_config_sink.data_out[59]``      ``u_config_sink.u_data_gate``       core_clk
-==================================  ==================================  ==========
+Held handshake words. In release 2.2 a reset of a source side loaded the
+reset value into its held word at once, so a reset of one domain alone
+could change the word while the far side loaded it. In release 2.3 the
+held word has no reset and changes only at a capture, which waits for the
+synchronized acknowledge of the last request. Resetting the request can
+withdraw a toggle that the far side has half seen, and the far side can
+then still load the word for 1 ns (the wire bound of the crossing) plus
+four of its own cycles: its first synchronizer flop, one cycle for a flop
+that resolves late, the second flop and the load. A settle count therefore
+holds the first capture after a reset:
 
-Database edit. One script, ``eco2/limit_drop.tcl``, opens release 2.2's
-final database and finds every object by query, stopping when a query
-finds nothing. It reads the nets that the new logic needs from the
-registers beside it (BYPASS bit 3, bit 58 of the held word and of the core
-copy, the read register's bits 3 and 4, ``saturated_10`` and the take
-tree), the clock gates' leaf nets, the scan enable nets and the chains.
-For each new cell it takes the nearest unused spare of its type to the
-cells that it joins. The choice, its distance, its nets and every pin that
-it moves go to a table in the build folder, which the routing, the spare
-check and the run record read. The planned choices:
+==================  ==========  =================  ==========================
+Source              Clock       Far side can load  Settle count
+==================  ==========  =================  ==========================
+register copy       ring_clk    5 ns               4 cycles (16 ns), a round
+STATUS              core_clk    17 ns              20 cycles (20 ns)
+==================  ==========  =================  ==========================
 
-===============================================  ==============================  ==================================
-Function                                         Spares                          Taken near
-===============================================  ==============================  ==================================
-BYPASS bit 4, its write and its ring reset       SDFHx1, OR2x2, OAI22xp5         BYPASS bit 3
-held bit, cleared in ring reset                  SDFHx1, NOR2xp33                held bit 58
-core copy bit, cleared in core reset             SDFHx1, NOR2xp33                core copy bit 58
-bit 4 term of the read multiplexer               OR2x2, AND2x2                   ``read_shift[4]``
-load term of the correction registers            OR2x2, AND2x2                   the take gate and ``saturated_10``
-driver of a large or inverted group of loads     BUFx4 or INVx2                  the group's loads
-hold padding of a new chain link                 HB1xp67 of the flop's group     where shift-mode hold needs it
-===============================================  ==============================  ==================================
+The register copy waits a whole round, so its rounds keep the phase that
+the ring's release gives them and the core takes a set's registers in
+cycle 5 as before. An assertion beside the source checks in every bench
+run that the held word changes only while the synchronized acknowledge
+equals the request.
 
-Each used input moves from its tie net onto the function's net, and the
-cell's other inputs stay tied. No cell is added, removed, moved or resized,
-and no tie cell is removed. Release 2.2 marks every logic spare and every
-tie net dont_touch, and its timing ECO marks every spare, the flops
-included, before the final database is written. The database refuses to
-connect or disconnect a pin of a marked cell or net, so the edit first
-lifts the mark from the spares in its table and from the tie nets that it
-changes, and from nothing else.
+Layout. The flow settings are release 2.2's with two of the level's own.
+The floorplan places every signal pin exactly as release 2.2's final
+layout has it, from a committed list that ``eco2/release_pins.py`` writes,
+so the block takes release 2.2's place in the chip. The setup repairs
+after the tree and on the global routes aim at 45 ps, because a new layout
+of the same design landed with about 140 endpoints below the 45 ps reserve
+that a metal-only change needs, against release 2.2's 56. The spare grid,
+the recovery stage and its reserve are release 2.2's. The level's
+``[frozen]`` table keeps release 2.2's ports, pins, pin order and outline.
 
-The spare flop has only QN. Every new flop keeps the RTL's polarity. Its
-D is the RTL register's next state, so it holds the RTL's value, and the
-logic that reads it is built for QN, with a spare inverter only where no
-gate can absorb it. A flop that held the complement would fail
-equivalence, because the proof pairs each register with its namesake in a
-fresh synthesis of the patched RTL.
+The project's own checks are release 2.2's, run on the level's copy:
+insertion delay and skew, scan shift, the four-state simulation of the
+patched RTL, the outline, the SLVT share, the loop latency, the gate
+assertions and the spare check. The setup endpoints below +45 ps are also
+counted on release 2.2's final layout and on release 2.3's, by the same
+timer and extraction, and release 2.3 must not have more.
 
-One tree of nets carries take to the 162 correction bits and to the
-single-bit registers of the saturated mark and of ``correction_taken``. A
-gate at the root of that tree would move the mark too, so that a dropped
-correction would never set the flag. The new term is therefore built at
-the root of the correction registers' fanout. Only their loads, or the
-buffers that drive only them, move onto it, and the mark's register and
-every other load stay on the old net. The table lists each moved pin.
+Release 2.3 was first made as a metal-only change on release 2.2's routed
+database, with the first form of the bit, which zeroed every marked
+correction. That edit and its checks are kept in ``eco2/metal_only/``,
+outside the build, and run at commit ``0b40b69``.
 
-Each new flop takes its clock from the leaf net of its gate in the table
-above and its scan enable from the scan enable net that drives its
-neighbours. It joins the chain of its own clock next to a flop near it, by
-breaking the link between two chain neighbours and putting the new flop
-between them. The chain table and the scan shift simulation follow the new
-lengths. The new links must meet hold in shift mode, and the group's
-HB1xp67 pads a link that needs it. In the layout the spare flops keep
-their ``spare_`` names, so the crossing entries of the level's
-configuration and the project's own scripts name each new flop by its
-instance or its output net.
-
-Routing. The router also moves neighbouring nets and clock trunks, and a
-changed clock leaf is routed again whole, which moves the arrival of every
-sink on it. With no repair and +11.0 ps of hold at the fast corner, a leaf
-that moves by more than that fails the change. The changed nets are
-therefore routed in a scratch session from the DEF, in which every net
-that the table does not name is made special, with its shapes as special
-wiring. Only the changed nets are routed, on the lowest layers that reach,
-and their wiring is spliced back into the edited DEF. The rerouted nets
-and the changed masks are compared with the table. Repair is not run, and
-a path that misses with the spares at hand is reported as a failed change.
-
-Sign-off. The level's ``[frozen]`` table compares the final layout with
-release 2.2's:
-
-=======================================  ===========================================
-Item                                     Rule
-=======================================  ===========================================
-start                                    release 2.2's final database
-ports, pins, pin order, outline          unchanged
-placement, base layers                   unchanged, every spare included
-M1 to M7, V1 to V6                       may change
-cells added, removed, resized, moved     at most 0 each, as goals of the level
-nets rerouted                            given in the record
-=======================================  ===========================================
-
-The reference for equivalence is release 2.2's synthesized netlist with
-the same edit, in which the script adds the logic as new cells named after
-the RTL's registers. That netlist is proved equal to a fresh synthesis of
-the patched RTL by the project's composed chain, as release 1.1's is.
-Setup at the slow corner keeps at least +10 ps, and the run record gives
-the slack of every new path. The plan's estimate is about 30 ps at the
-slow corner for a spare gate with its wire within 15 um, against the
-reserve of 45 ps. The endpoints below +45 ps are counted by the same timer
-and extraction on release 2.2's final database and on the ECO's, and the
-change must not raise that count. The flow's count of 56 on release 2.2 is
-no baseline, because the flow read +22.81 ps of worst setup on the layout
-where sign-off read +34.96 ps.
-
-The project's own checks run on the edited database:
-
-===============================  ===================================================================
-Check                            Passes when
-===============================  ===================================================================
-insertion delay and skew         the three new flops are measured as sinks within 300 ps and 60 ps,
-                                 the unclocked spare flops listed by prefix fall from 176 to 173,
-                                 and no other flop is without a clock
-scan shift                       every chain shifts at its new length
-spare check                      the used spares are connected as the table says, every other
-                                 spare is as in release 2.2 and keeps its dont_touch, and the
-                                 inventory left of each type and the reach to the nearest
-                                 complete group are reported
-four-state simulation            the patched RTL, run from unknown values through both resets,
-                                 frames and traffic, keeps every checked port known
-SLVT share, outline              as for release 2.2
-changed masks                    release 2.2's and the ECO's GDS differ on no base layer and on
-                                 none of M8, M9, V7 and V8 (seen failing on release 2.1's GDS
-                                 against release 2.2's)
-===============================  ===================================================================
-
-The bench gets the new bit by its patch. A scenario reaches the band with
-``limit drop`` = 1 and equals the patched model, with the flag set in the
-expected window, and the same scenario with 0 equals release 2.2. Further
-runs write the bit in mid-traffic within the copy bound, reset each domain
-alone in mid-traffic with the bit set, write BYPASS in the first ring cycle
-after the ring reset ends, and read BYPASS. Every bench run also runs on
-the ECO's netlist, and the mutant draw includes the new lines.
-
-``make signoff`` signs off the spare-cell level first, then
-``whinchat_sopt_eco2`` from its database, then the four earlier levels,
-ECO 1 after release 1.0, with at most two levels side by side. CI keeps
-its full chain on the spare-cell level and runs lock, design and bench on
-``whinchat_sopt_eco2`` on every landing, as on the other levels. The
-patched model's tests and the edit of the synthesized netlist with its
-proof run in CI if they fit its time, and in ``make signoff`` otherwise.
-The hand-off views come from the ECO's database, and the integration
-notes give the changed register, the masks that changed and the spares
-left. The measured figures are in the run record.
+``make signoff`` signs off release 2.2 first and then release 2.3, whose
+reserve count reads release 2.2's layout, beside the four earlier levels,
+ECO 1 after release 1.0, with at most two levels side by side. CI runs the
+full chain on release 2.3 and the early sign-off on every level. The
+measured figures are in the run record.
 
 RTL freeze
 ----------
