@@ -1,5 +1,5 @@
-Release 2.3 run
-===============
+Release 2.3 metal-only run
+==========================
 
 Release 2.3 is ECO 2, ``whinchat_sopt_eco2``: BYPASS bit 4 (``limit
 drop``) wired from spare cells on release 2.2's routed database. The

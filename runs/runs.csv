@@ -42,8 +42,11 @@ l4_closing,f117b79,signoff,38.60,,10.47,,0,10268,l4_signoff.rst
 release_2_0,3682a0a,signoff,38.60,,10.47,,0,10268,release_2_0.rst
 release_2_1,13be7a1,signoff,14.22,,8.93,,0,10034,release_2_1.rst
 release_2_2,9897a75,signoff,34.96,,10.96,,0,10190,release_2_2.rst
-eco2_route_plain,5b25cf7,eco route,22.81,,10.34,,0,10190,release_2_3.rst
-eco2_route_space2,b928cf3+,eco route,22.81,,10.34,,0,10190,release_2_3.rst
-eco2_route_space3,b928cf3+,eco route,22.81,,10.34,,0,10190,release_2_3.rst
-eco2_route_extended,2663757,eco route,22.81,,10.34,,0,10190,release_2_3.rst
-release_2_3,bbdfdac,signoff,34.96,,10.67,,0,10190,release_2_3.rst
+eco2_route_plain,5b25cf7,eco route,22.81,,10.34,,0,10190,release_2_3_metal_only.rst
+eco2_route_space2,b928cf3+,eco route,22.81,,10.34,,0,10190,release_2_3_metal_only.rst
+eco2_route_space3,b928cf3+,eco route,22.81,,10.34,,0,10190,release_2_3_metal_only.rst
+eco2_route_extended,2663757,eco route,22.81,,10.34,,0,10190,release_2_3_metal_only.rst
+release_2_3,bbdfdac,signoff,34.96,,10.67,,0,10190,release_2_3_metal_only.rst
+eco2_new_plain,f40d948+,recover,18.87,0.00,5.29,,,,release_2_3.rst
+eco2_new_margin,f40d948+,recover,45.01,0.00,6.89,,,10256,release_2_3.rst
+release_2_3_new,a4fdfe5,signoff slack,44.63,,7.26,,0,,release_2_3.rst

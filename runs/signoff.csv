@@ -39,20 +39,20 @@ whinchat_sopt_eco2,bench_cycles,8000
 whinchat_sopt_eco2,bench_gbaud,2
 whinchat_sopt_eco2,bench_lanes,4
 whinchat_sopt_eco2,bench_loop_latency_cycles,21
-whinchat_sopt_eco2,cell_area_um2,9009.55
+whinchat_sopt_eco2,cell_area_um2,9111.58
 whinchat_sopt_eco2,core_area_um2,18170.3
 whinchat_sopt_eco2,die_area_um2,18759.7
 whinchat_sopt_eco2,excepted_endpoints,328
 whinchat_sopt_eco2,exceptions,17
 whinchat_sopt_eco2,gbaud_per_lane,0.5
-whinchat_sopt_eco2,hold_slack_ns,0.010672
+whinchat_sopt_eco2,hold_slack_ns,0.007264
 whinchat_sopt_eco2,max_delays_ns,15
 whinchat_sopt_eco2,period_ns,1
-whinchat_sopt_eco2,power_mw,33.2787
-whinchat_sopt_eco2,setup_slack_ns,0.03496
-whinchat_sopt_eco2,synth_cells,57362
-whinchat_sopt_eco2,timed_endpoints,29402
-whinchat_sopt_eco2,wire_length_um,341040
+whinchat_sopt_eco2,power_mw,33.3712
+whinchat_sopt_eco2,setup_slack_ns,0.044626
+whinchat_sopt_eco2,synth_cells,58300
+whinchat_sopt_eco2,timed_endpoints,29442
+whinchat_sopt_eco2,wire_length_um,353090
 whinchat_sopt_l4,bench_cycles,8000
 whinchat_sopt_l4,bench_gbaud,2
 whinchat_sopt_l4,bench_lanes,4
