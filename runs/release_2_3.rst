@@ -95,15 +95,17 @@ layout. A trial with pins placed by centre and size failed the frozen
 check on 135 half-unit roundings; the shapes are now copied in database
 units.
 
-======================================  ==========  =====  ========  ==========  ==========
-Run                                     Setup (ps)  Hold   Below 45  Power (mW)  Frozen
-======================================  ==========  =====  ========  ==========  ==========
-no margin, own pins (flow)              +18.87      +5.29  142       (not run)   (not run)
-margin 45, own pins (flow / sign-off)   +45.01 /    +6.89  0         33.16       pins fail
-                                        +48.3       / +2.0
-margin 45, listed pins, release run     +45.00 /    +12.97 0         33.37       pass
-(flow / sign-off)                       +44.6       / +7.3
-======================================  ==========  =====  ========  ==========  ==========
+Setup and hold are the flow's figure after recovery and then sign-off's:
+
+============================  ===============  ===============  ========  ==========  ==========
+Run                           Setup (ps)       Hold (ps)        Below 45  Power (mW)  Frozen
+============================  ===============  ===============  ========  ==========  ==========
+no margin, own pins           +18.87           +5.29            142       not run     not run
+margin 45, own pins           +45.01, +48.3    +6.89, +2.0      0         33.16       pins fail
+margin 45, listed pins        +45.00, +44.6    +12.97, +7.3     0         33.37       pass
+============================  ===============  ===============  ========  ==========  ==========
+
+The last row is the release run's layout.
 
 The own reserve count on both final layouts, with the same timer and
 extraction:
