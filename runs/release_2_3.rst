@@ -47,6 +47,14 @@ clone by ``signoff run signoff/whinchat_sopt_eco2.toml --record``:
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS whinchat_sopt_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+``signoff run signoff/whinchat_sopt_eco2.toml --release`` in the same
+clone, with the renewed row, then gave:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS whinchat_sopt_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The mends
 ---------
 
